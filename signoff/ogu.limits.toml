@@ -1,0 +1,59 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 1.2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M7"
+
+[power]
+macro_mw.fakeram_256x128 = 2.5
+macro_mw.fakeregfile_128x64 = 1.2
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.889
+uncertainty_ns = [0.010, 0.02667]
+
+[[timing.clock]]
+name = "ctrl_clk"
+modes = ["func"]
+period_ns = 1.778
+uncertainty_ns = [0.010, 0.05334]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.300]
+
+[[timing.port]]
+name = "west_*"
+modes = ["func"]
+input_ns = [0.0, 0.489]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "east_*"
+modes = ["func"]
+output_ns = [0.0, 0.489]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.711]
+output_ns = [0.0, 0.711]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+[[goal]]
+figure = "tile_cycle_margin"
+value = "700 + 6800 / bench_lanes - bench_tile_cycles"
+min = 0
