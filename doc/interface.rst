@@ -255,10 +255,11 @@ particles        sweep, idle
 evidence         sweep, idle, predict, up to 128 beats; the 129th sets ``ERRORS.EVIDENCE``
 frame start      idle; in sweep it is held and starts the frame when the sweep ends
 unload           idle
-tile clear       idle, sweep (the sweep restarts)
+tile clear       idle, sweep (another full sweep follows the one in progress)
 ===============  ================================================================
 
-A second frame start while one is held in the sweep sets ``ERRORS.PHASE``. At
+A second frame start while one is held in the sweep sets ``ERRORS.PHASE``. A
+held frame start stays held through a tile clear in the sweep. At
 the end of send the evidence count returns to 0, so the next frame needs 128 new
 evidence beats, while the particles stay resident. Unload leaves the store as
 it is. Only a tile clear or a core reset empties it.
@@ -368,8 +369,9 @@ snapshot that crosses to the core. The core takes the snapshot as its pending
 set, and ``STATUS.APPLY_BUSY`` stays 1 until the handshake has completed. The
 pending set becomes the active set at the next frame start, so every particle
 of a frame uses one parameter set, whenever an apply arrives. ``PARTICLE_LIMIT``
-and ``CYCLE_LIMIT`` are the exception: they act as soon as the core takes the
-apply, because they bound loading and the frame count rather than the motion. Parameter
+is the exception: it acts as soon as the core takes the apply, because it
+bounds loading, which happens between frames. ``CYCLE_LIMIT`` judges a frame
+and belongs to the frame's active set like the motion parameters. Parameter
 registers may be written while APPLY_BUSY is 1, because the snapshot already
 holds the values of the apply.
 

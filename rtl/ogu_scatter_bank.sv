@@ -35,6 +35,7 @@ module ogu_scatter_bank (
   logic [3:0] add_weight;
 
   logic forward;
+  logic take_read;
   logic [63:0] last_word;
   logic last_word_clk;
 
@@ -43,8 +44,7 @@ module ogu_scatter_bank (
 
   logic [63:0] read_data;
   logic [63:0] base_word;
-  logic [15:0] mass;
-  logic [15:0] sum;
+  logic [63:0] sum_word;
   logic [63:0] merged_word;
   logic [63:0] field_mask;
 
@@ -74,29 +74,40 @@ module ogu_scatter_bank (
     if (rst) begin
       add_valid <= 1'b0;
       forward <= 1'b0;
+      take_read <= 1'b0;
     end else begin
       add_valid <= read_valid;
       forward <= read_valid && add_valid && read_word == add_word;
+      take_read <= read_valid && !(add_valid && read_word == add_word);
     end
   end
 
+  // Zero the weight of an empty stage, so that sweep and clear write zeros without a gate on the loop
   always_ff @(posedge clk) begin
     add_word <= read_word;
     add_field <= read_field;
-    add_weight <= read_weight;
+    add_weight <= read_valid ? read_weight : 4'd0;
   end
 
   // Take the word being written at this edge, whatever field the read hits
-  assign base_word = forward ? last_word : read_data;
+  assign base_word = ({64{forward}} & last_word) | ({64{take_read}} & read_data);
 
-  assign mass = base_word[16 * add_field +: 16];
+  // Add the weight to every field, carry-select above bit 3
+  for (genvar field = 0; field < 4; field++) begin : g_field
+    logic [15:0] base;
+    logic [4:0] low_sum;
+    logic [11:0] high_plus_one;
 
-  assign sum = mass + {12'd0, add_weight};
+    assign base = base_word[16 * field +: 16];
+    assign low_sum = {1'b0, base[3:0]} + {1'b0, add_weight};
+    assign high_plus_one = base[15:4] + 12'd1;
+    assign sum_word[16 * field +: 16] = {low_sum[4] ? high_plus_one : base[15:4], low_sum[3:0]};
+  end
 
   always_comb begin
     for (int field = 0; field < 4; field++) begin
       if (add_field == 2'(field)) begin
-        merged_word[16 * field +: 16] = sum;
+        merged_word[16 * field +: 16] = sum_word[16 * field +: 16];
         field_mask[16 * field +: 16] = 16'hFFFF;
       end else begin
         merged_word[16 * field +: 16] = base_word[16 * field +: 16];
@@ -154,8 +165,8 @@ module ogu_scatter_bank (
 
   assign sram_write_mask = add_valid ? field_mask : 64'hFFFF_FFFF_FFFF_FFFF;
 
-  // Drive the sum on every field and let the mask pick one, to keep a mux off the loop
-  assign sram_write_data = {4{sum & {16{add_valid}}}};
+  // Let the field mask pick the sum, to keep the field select off the loop
+  assign sram_write_data = sum_word;
 
   ogu_sram_1r1w_128x64 u_sram (
     .clk(clk),
