@@ -1,0 +1,145 @@
+Design review
+=============
+
+The plan in :doc:`plan` was reviewed twice against the requirements by working
+concrete cases through it. Every finding below failed the plan as it then
+stood, and the plan has been changed to fix it. R1 to R11 come from the first
+review and S1 to S4 from the second. Bench runs are named by their ``+test``
+plusarg, as listed in :doc:`verification`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 33 22
+
+   * - No.
+     - Finding
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A particle for cell 0 is followed one cycle later by one for cell 4,
+       which is on the same bank word. The bank reads the word in the cycle it
+       is written, the same-cell forward does not fire, and the read is
+       unknown. This happens 11 to 18 times a frame at four lanes. Fusion has
+       the same fault if it clears a word that it reads in that cycle.
+     - high
+     - Forward by word address with the whole last written word. Fusion reads
+       word ``j`` of the four banks once per group and clears it with one
+       full-mask write.
+     - ``test=hits``, with the regfile model returning unknown on a read of
+       the word being written
+   * - R2
+     - The scatter banks start with random contents, and a core reset in
+       predict leaves about 2,000 particles' mass in them. The next frame adds
+       onto it and a cell can wrap the 16-bit accumulator.
+     - high
+     - The sequencer sweeps all 128 words of the four banks after every core
+       reset and on tile clear. A frame start waits for the sweep.
+     - ``test=core_reset`` (reset in predict, then a full frame)
+   * - R3
+     - With toggle handshakes, a control reset after one apply clears the
+       control toggle and the core sees a false edge, capturing reset values
+       in mid-frame. A core reset followed at once by an apply leaves the core
+       on defaults while the control side reports the apply as done.
+     - high
+     - Replaced by the level handshakes of S1. Each reset is synchronised into
+       the other domain, which drops its request and shows
+       ``STATUS.CORE_RESET``. You must apply again after a core reset.
+     - ``test=ctrl_reset``, ``test=core_reset`` (apply in every cycle around
+       the reset, access in the first cycle after it)
+   * - R4
+     - A lane stalled on a full egress queue has its clock gate closed. A core
+       reset then never reaches its registers, and the stale particle is later
+       written over a particle of the new tile.
+     - high
+     - ``ogu_clock_gate`` ORs the domain's synchronised reset into its enable.
+       The minimum reset length gives every gated register at least two edges.
+     - ``test=core_reset`` (reset while lanes are stalled)
+   * - R5
+     - Every particle exits and no slot beats arrive. The queue fills while up
+       to eight exits are still in the registers between lanes and egress.
+     - medium
+     - Lanes stall at a threshold that leaves room for every exit in flight,
+       ``LANES * EXITS_IN_FLIGHT`` entries.
+     - ``test=exit_flood``
+   * - R6
+     - Losers keep their request, so four lanes on four banks get about 2.6
+       grants a cycle. Fixed priority then needs 1,890 to 1,950 predict
+       cycles and misses 2,400. At three lanes the margin is 21 to 77 cycles.
+     - medium
+     - Round-robin grants per bank, about 1,630 predict cycles at worst.
+       Three lanes is recorded as the weakest setting.
+     - ``test=workload`` seed 1 (``tile_cycles`` against the goal)
+   * - R7
+     - With noise owned by the lanes, one tile at four and at two lanes gives
+       the same slot different noise, so masses, records and exits differ.
+     - medium
+     - One LFSR for each particle SRAM, stepped once a slot in slot order,
+       with four seed registers. The model has no lane count.
+     - ``test=workload`` at the final ``LANES`` setting against the unchanged
+       model
+   * - R8
+     - A register on each side of the lane to bank request, allowed where they
+       were over 60 um apart, halves lane throughput. Predict takes about
+       3,150 cycles and the tile at least 3,665.
+     - medium
+     - The fallback is dropped. Arbiters and bank address registers are placed
+       within about 30 um of every lane's request register, for about 800 ps
+       of 862 at RVT.
+     - signoff timing, func/SS (request and grant path), and ``test=workload``
+   * - R9
+     - At RVT and SS the bank loop takes about 720 ps, not 500. Fusion in one
+       stage takes about 1,040 ps at RVT and 870 ps at LVT, which fits only in
+       SLVT.
+     - medium
+     - Adder and forward beside each regfile's pins. Fusion in two stages, so
+       neither path depends on SLVT.
+     - signoff timing, func/SS, and the SLVT share script
+   * - R10
+     - The fake SRAM views state about 3.2 mW for a 256x128 and 6.2 mW for a
+       128x64, and ``signoff`` adds the locked figures on top. The grid is
+       then judged at about 44 mW of macros instead of 19.8 mW.
+     - medium
+     - The sign-off configuration reads run-time copies of the SRAM views
+       without internal power. Each SRAM clock is gated and each regfile has
+       an M7 strap pair.
+     - signoff power and ir checks on ``ogu``
+   * - R11
+     - A 25 fF regfile clock pin added to a leaf buffer after tree building
+       raises its slew at TT from 48 ps to 103 ps, and read and write clocks
+       on different leaves put skew into the bank loop.
+     - medium
+     - SRAM clock pins are sinks of the register tree with their load counted.
+       Each regfile's two clocks come from one buffer.
+     - signoff timing (clock slew), and the clock insertion and skew script
+   * - S1
+     - With both domains in reset, toggle handshakes that load from each other
+       form a loop that no reset clears, so a false apply can follow a joint
+       reset.
+     - high
+     - Four-phase level handshakes whose reset state is idle. The snapshot
+       registers have no reset and are loaded only when a transfer starts.
+     - ``test=joint_reset``, ``test=ctrl_reset``, ``test=core_reset``
+   * - S2
+     - An apply during predict changes the parameters in mid-frame.
+     - high
+     - The core takes an apply as its pending set and copies it to the active
+       set at the frame start.
+     - ``test=workload`` seed 2 (apply during frame 0's predict)
+   * - S3
+     - Nothing marked an empty slot, so stale particles of an earlier tile and
+       exited particles came back.
+     - high
+     - The loaded count ``N`` is cleared by tile clear and core reset. An
+       exited slot is written back as 0. Weight 0 marks an empty slot, which
+       never scatters, exits or unloads as a particle, and still steps its
+       noise state.
+     - ``test=reload``, and ``test=exit_flood`` (unload after the frame)
+   * - S4
+     - The IR check of the pair's M8 and M9 grid would run without the current
+       of the two macros, because an extracted timing model states no power.
+     - medium
+     - The pair's sign-off configuration sets ``power.macro_mw`` for ``ogu``
+       to the block's workload power, SRAM figures included, and the pair's
+       power is held to at least twice that.
+     - signoff power and ir checks on ``ogu_pair``, which are not built yet

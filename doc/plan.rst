@@ -1,0 +1,434 @@
+HORTENSIA-OGU design plan
+=========================
+
+HORTENSIA-OGU is the occupancy-grid Bayesian updater of the driver-assist SoC,
+hardened as an ASAP7 macro with a 1.125 GHz core clock. One instance holds one
+64 x 32-cell tile and up to 4,096 particles. In every frame it moves each
+particle by the ego offset, its velocity and a little noise, scatters the
+particle weights into a predicted mass per cell, and fuses that mass with
+measurement evidence into a clamped log-odds value per cell. Eight instances
+abut in a west-to-east row and share one 137-bit chain to DRAM.
+
+Everything that you can see at the ports and registers is specified in
+:doc:`interface`. This page explains how the macro does it, how it is sized and
+clocked, and how it is laid out.
+
+Units
+-----
+
+The macro is flat. Each unit below is one module, and every SRAM, clock gate
+and synchroniser stands behind a wrapper (``ogu_sram_sp_256x128``,
+``ogu_sram_1r1w_128x64``, ``ogu_clock_gate``, ``ogu_sync``,
+``ogu_reset_sync``).
+
+======================  ===========================  ===============================================
+Unit                    Module                       Job and rate
+======================  ===========================  ===============================================
+chain                   ``ogu_chain``                three register stages on every bit, consume
+                                                     and result insertion, one beat a cycle
+ingress                 ``ogu_ingress``              decodes consumed beats, writes particles and
+                                                     evidence, raises commands
+sequencer               ``ogu_sequencer``            frame phases, counters, status and errors
+particle store          ``ogu_particle_store``       four 256x128 SRAMs, four particles a word
+predict lanes           ``ogu_predict_lane``         ``LANES`` lanes, one particle a cycle each
+noise                   ``ogu_lfsr``                 one LFSR for each particle SRAM, one step a slot
+crossbar                ``ogu_scatter_xbar``         routes each lane's cell and weight to its bank,
+                                                     one round-robin grant a bank a cycle
+scatter banks           ``ogu_scatter_bank``         four 128x64 regfiles, one read-add-write a
+                                                     bank a cycle
+fusion                  ``ogu_fusion``               four cells a cycle, two stages
+tile buffer             ``ogu_tile_buffer``          two 256x128 SRAMs, evidence then records
+egress                  ``ogu_egress``               result queue into freed chain slots
+control                 ``ogu_axil_regs``,           AXI4-Lite registers on ``ctrl_clk`` and the
+                        ``ogu_cdc``                  crossings to and from the core
+======================  ===========================  ===============================================
+
+Size parameter
+~~~~~~~~~~~~~~
+
+``LANES`` sets the number of predict lanes. It is a parameter of ``ogu`` with
+its default (4) in ``ogu_pkg``, and 2, 3 and 4 are accepted. Lane ``k`` owns
+every particle SRAM ``s`` with ``s mod LANES = k``, so at two lanes each lane
+owns two SRAMs and at three lanes lane 0 owns SRAMs 0 and 3. The noise belongs
+to the SRAM, not to the lane, so results do not depend on ``LANES``.
+
+Frame
+-----
+
+After a tile clear or a core reset the sequencer zeroes the scatter banks in a
+128-cycle sweep and clears the loaded count ``N``. You then load particles and
+evidence over the chain and send a frame start. Only slots below ``N`` are ever
+read, so particles of an earlier tile cannot come back. Predict moves every
+loaded slot and scatters its weight. Fusion runs when predict is done and all
+128 evidence beats are in. Send then returns the 512 record beats, and the
+frame status beat closes the frame.
+
+Particle pipeline
+~~~~~~~~~~~~~~~~~
+
+A lane reads one particle word (four particles) every four cycles and writes it
+back once its four particles have moved, so its single-port SRAMs have cycles
+to spare. A particle passes these stages from read to mass write:
+
+=====  ===================  ============================================================
+Step   Stage                Work
+=====  ===================  ============================================================
+1      read                 SRAM address register, word read, particle selected by ``p[1:0]``
+2      multiply             ``vel_x * INTERVAL`` and ``vel_y * INTERVAL`` into a register
+3      add                  ego offset, shifted products and noise added to the position,
+                            carry into the cell, exit test
+4      request              cell and weight held in the lane's request register, grant in
+                            the same cycle, a loser holds its request and its lane stalls
+5      bank read            bank address register, regfile read
+6      bank add             forward mux, field select, 16-bit add, sum written at the
+                            next edge
+=====  ===================  ============================================================
+
+The velocity product is registered before it is added, so the multiplier and
+the three-input add never share a cycle. This follows "Designing a Simple RTL
+Block for ASIC vs FPGA: A Pipelined 8-bit MAC", section "Critical Path
+Analysis", and "FPGA Master Guide: Complete Internal Architecture & How an FPGA
+Actually Works", section 48.3 "A multiply-accumulate".
+
+A particle that exits goes to the egress queue and its slot is written back as
+0. A slot of weight 0 is written back unchanged and makes no request, but it
+still steps its SRAM's noise state.
+
+Scatter banks
+~~~~~~~~~~~~~
+
+Each bank takes one particle a cycle, repeat hits on one cell included. The
+loop is the address register, the regfile read, a forward mux, the field select
+and the 16-bit add, and the sum goes straight from the adder to the write port.
+When the word being read is the word being written at the same edge, the bank
+takes the last written word (with its updated field) instead of the SRAM data,
+whatever field the read hits. This makes back-to-back hits on one word, and
+three in a row on one cell, exact. The regfile model defines a read of the word
+being written as unknown, so a missing forward fails the testbench.
+
+Nothing but the sweep and the fusion clear zeroes a bank. The sweep runs after
+every core reset and on every tile clear, and a frame start waits for it.
+
+Crossbar
+~~~~~~~~
+
+Each lane presents one request (cell and weight) to bank ``cell[1:0]``. Each
+bank grants one request a cycle by round robin. A loser keeps its request and
+its lane stalls. The grant comes back in the cycle of the request, which is
+why the arbiters and the four bank address registers are placed within about
+30 um of every lane's request register (see `Timing budgets`_). A registered
+grant would leave a lane one particle every other cycle.
+
+Fusion
+~~~~~~
+
+Fusion processes one 16-cell group ``j`` in four cycles. It reads word ``j`` of
+the four banks once (cells ``16j`` to ``16j + 15``) and evidence beat ``j``
+once, then computes four records a cycle and writes one record word a cycle. It
+clears word ``j`` of every bank with one full-mask write, so the banks are zero
+for the next frame. The first stage looks up the prior table, and the second
+adds the evidence and clamps. The 128 groups take 512 cycles.
+
+Egress and chain
+~~~~~~~~~~~~~~~~
+
+The chain has a west register at the west pins, a middle register near the
+centre and an east register at the east pins. The consume decision is taken
+from the west register, and the result mux sits just ahead of the east
+register, so the result for a slot is chosen two cycles before it leaves. The
+egress sends exits, records, unloaded words and the status beat in the order
+that :doc:`interface` gives, and queues the exits. Lanes that exit stall when
+the queue reaches a threshold that leaves room for every exit already in
+flight, which is ``LANES * EXITS_IN_FLIGHT`` entries (``EXITS_IN_FLIGHT`` is 4
+in ``ogu_pkg``).
+
+Crossings
+~~~~~~~~~
+
+Parameters and status cross between ``ctrl_clk`` and ``core_clk`` as whole
+snapshots, each under a four-phase level handshake. For an apply the control
+side loads the parameter registers into a held snapshot register and raises
+its request. The core sees the request through ``ogu_sync``, copies the
+snapshot into its pending set and raises its acknowledge. The request falls,
+then the acknowledge falls, and ``STATUS.APPLY_BUSY`` clears. The pending set
+becomes the active set at the next frame start. Status crosses the other way
+in the same manner, one snapshot after another.
+
+The request and acknowledge registers reset to 0, which is the idle state, so
+no reset can leave a transfer pending. The snapshot registers have no reset and
+are loaded only when a transfer starts. A transfer that is cut by a control
+reset therefore either completes with the values copied before the reset or is
+dropped, and the core never takes a mixture. Each domain's reset is also
+synchronised into the other domain. The control side shows a core reset in
+``STATUS.CORE_RESET``, drops its request and refuses an apply until it ends.
+
+Memories
+--------
+
+========================  ===========================  =====  ==================================================
+Use                       Macro                        Count  Mapping
+========================  ===========================  =====  ==================================================
+particle store            ``fakeram_256x128``          4      slot ``p`` in SRAM ``p[3:2]``, word ``p[11:4]``,
+                          (16.72 x 84.0 um)                   field ``p[1:0]``
+tile buffer               ``fakeram_256x128``          2      record word ``r`` in SRAM ``r[2]``, address
+                                                              ``{r[8:3], r[1:0]}``, evidence beat ``k`` at
+                                                              ``r = 4k``
+scatter banks             ``fakeregfile_128x64``       4      cell ``c`` in bank ``c[1:0]``, field ``c[3:2]``,
+                          (8.36 x 33.6 um)                    word ``c[10:4]``, write mask per field
+========================  ===========================  =====  ==================================================
+
+A particle beat fills one whole word, and successive beats go to successive
+SRAMs, so a resident tile is spread evenly over the four particle SRAMs.
+
+Before fusion the records of the tile buffer are dead, so each evidence beat is
+written into the first record word of its own group. Fusion reads it before the
+group's records overwrite it. The four record words of group ``j`` lie in SRAM
+``j[0]``, and the evidence of group ``j + 1`` lies in the other SRAM, so fusion
+reads the next evidence beat while it writes the current records, and neither
+single-port SRAM sees two accesses in one cycle. Evidence can therefore arrive
+at any time between a tile clear and the end of predict.
+
+Every cell of a 16-cell group lies in one word of the four banks (``c[10:4]``
+equal), and ``c[1:0]`` is ``cell_x[1:0]``, so uniformly scattered particles
+spread evenly over the banks.
+
+Arithmetic
+~~~~~~~~~~
+
+The particle fields, the predict equations and the fusion equations are given
+in :doc:`interface`. Every right shift truncates towards minus infinity. The
+mass accumulator is 16 bits wide, and 4,096 particles of the largest weight
+(15) give at most 61,440, below 65,536, so the mass never wraps and needs no
+saturation logic. The width follows "Designing a Simple RTL Block for ASIC vs
+FPGA: A Pipelined 8-bit MAC", section "Accumulator Width and Overflow", which
+sizes an accumulator from the count and size of the terms it adds.
+
+Throughput
+----------
+
+The requirement is ``700 + 6800 / LANES`` cycles for a resident tile of
+uniformly scattered particles, from frame start to the first record beat. At
+four lanes on four banks, with held requests and round-robin grants, about 2.6
+requests are granted a cycle. Predict then takes about 1,580 cycles on average
+and 1,630 at worst over random tiles. Fixed priority would take about 1,890 and
+miss the goal.
+
+=====  =====================  =========================  ======  ===================
+Lanes  Goal (cycles)          Predict                    Fusion  Left for the rest
+=====  =====================  =========================  ======  ===================
+4      2,400                  about 1,580, 1,630 worst   512     about 250
+3      2,966                  lane 0 moves 2,048         512     tens of cycles
+                              particles, plus stalls
+2      4,100                  2,048 a lane, plus stalls  512     over 1,000
+=====  =====================  =========================  ======  ===================
+
+The rest covers pipeline fill and drain, the table latency, the phase changes
+and the chain stages on the way in and out. Three lanes is the weakest setting,
+because one lane carries half the tile.
+
+Clocks and resets
+-----------------
+
+``core_clk`` (889 ps) runs everything but the AXI registers, which run on
+``ctrl_clk`` (1,778 ps). The two clocks are asynchronous.
+
+Each reset is asynchronous at its pin and released through ``ogu_reset_sync``,
+whose two flops are ``DFFASRHQNx1`` cells. Every other register resets
+synchronously, because ASAP7 has no scan flop with an asynchronous reset. A
+synchronous reset acts only on an edge that reaches the register, so
+``ogu_clock_gate`` ORs its domain's synchronised reset into the enable.
+
+A reset must be held for at least 16 ``core_clk`` cycles and 8 ``ctrl_clk``
+cycles (both 14.2 ns). In that time a reset of one domain reaches the other
+domain's two-flop synchroniser, and the handshakes in both directions return to
+idle before either side leaves reset. The longer round trip starts from a
+control reset:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Step
+     - Time (ns)
+   * - control request register cleared, two ``ctrl_clk`` edges
+     - 3.6
+   * - request low through the core synchroniser, three ``core_clk`` edges
+     - 2.7
+   * - core acknowledge cleared, one ``core_clk`` edge
+     - 0.9
+   * - acknowledge low through the control synchroniser, three ``ctrl_clk``
+       edges
+     - 5.3
+   * - total
+     - 12.5
+
+A core reset takes the same path the other way (11.6 ns). Both fit in 14.2 ns.
+The same length also gives every gated register more than two edges and
+flushes the three chain stages.
+
+Scan
+----
+
+All flops except the reset synchroniser flops are scan flops, in eight chains.
+Chains 0 to 6 are on ``core_clk`` and chain 7 is on ``ctrl_clk``. Every clock
+gate is an ``ICGx*`` cell with its ``SE`` pin on ``scan_en``, so shift clocks
+every flop. ``test_mode`` makes each reset synchroniser pass its pin straight
+through, so the tester controls the resets. Scan shift runs at 100 MHz on both
+clocks.
+
+Floorplan
+---------
+
+The outline is a rectangle twice as wide as it is tall (W = 2H), sized for 54%
+utilisation with the macros counted. The first estimate is:
+
+=======================================  ==============
+Item                                     Area (um2)
+=======================================  ==============
+six 256x128 SRAMs at 1,404               8,424
+four 128x64 regfiles at 281              1,124
+about 50,000 cells at 0.11               5,500
+total                                    15,050
+core at 54%                              about 27,900
+=======================================  ==============
+
+With W = 2H this gives about 236 um by 118 um. The final size is recomputed from
+the first synthesis and then frozen. The measured figures go in this table, each
+with the run in ``runs/`` that gave it:
+
+=======================================  ==============  ============  ===================
+Figure                                   Estimate        Measured      Run
+=======================================  ==============  ============  ===================
+standard cells                           50,000          not yet run   first synthesis
+standard cell area (um2)                 5,500           not yet run   first synthesis
+outline (um)                             236 x 118       not yet run   floorplan
+utilisation                              54%             not yet run   global placement
+=======================================  ==============  ============  ===================
+
+.. code-block:: text
+
+   north pins: scan, ctrl_clk, s_axi_*, core_clk, core_rst_n, inst_id                y = 118
+   +------------------------------------------------------------------------------+
+   | W-reg  ingress  AXI regs, CDC, sequencer  mid-reg  egress  slot  E-reg       |
+   |----+----+----+----+----+----+------------------+----+----+----+----+----+----|  y = 84
+   | P0 |    | P1 |    | T0 |    | lanes, crossbar, |    | T1 |    | P2 |    | P3 |
+   | MY | ch | MY | ch | MY | ch | banks S0 to S3,  | ch | R0 | ch | R0 | ch | R0 |
+   |    |    |    |    |    |    | fusion           |    |    |    |    |    |    |
+   +------------------------------------------------------------------------------+  y = 0
+
+Macros
+~~~~~~
+
+The six large SRAMs stand on the south edge, 84 um tall, which leaves a band of
+about 34 um along the north for the chain and the control logic. Their pins are
+on one long side, on M4. The SRAMs of the west half are placed MY and those of
+the east half R0, so every pin side faces the centre, and a channel of 10 to
+12 um on each pin side holds the interface logic and hold buffers. No other
+orientation is used, because the M4 pins need horizontal escape.
+
+The tile buffer (``T0``, ``T1``) is innermost because fusion writes it every
+cycle. The particle SRAMs (``P0`` to ``P3``) are outermost because a lane reads
+one of their words in four cycles. The four regfiles (``S0`` to ``S3``) sit in
+the centre with the lanes, the crossbar and fusion, each with its adder and
+forward mux beside its pins. The centre is the congestion risk of the block.
+
+Pins
+~~~~
+
+======================  =====  ===========  ==============================================
+Interface               Pins   Side         Placement
+======================  =====  ===========  ==============================================
+chain in (``west_*``)   137    west         north band, on M4 and M6
+chain out (``east_*``)  137    east         each on the same track and layer as its west
+                                            twin
+AXI4-Lite               112    north        M5
+clocks and resets       4      north        ``core_clk`` at the centre, M5
+``inst_id``             3      north        M5
+scan and test           18     north        M5
+supply                  2      top          ``VDD`` and ``VSS`` straps on M7
+======================  =====  ===========  ==============================================
+
+The south edge carries no pins. At a spacing of 0.192 um, 69 chain pins on M4
+and 68 on M6 take about 13 um of each side edge, well inside the north band.
+Matched tracks let two instances abut with every chain net connected by the
+abutment alone.
+
+Power grid
+~~~~~~~~~~
+
+The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
+block's supply pins, so that the chip's M8 can drop onto them. A macro grid
+runs from M5 down to each SRAM's M4 supply stripes. The regfiles draw several
+times the current density of logic, so each gets an M7 strap pair over it. M8
+and M9 belong to the chip.
+
+The static IR drop limit of 2% a rail is split between the levels, because
+their drops add. The block takes 1.2%, and the M8 and M9 grid of the abutted
+pair takes 0.8%. SRAM power is taken as 2.5 mW for each 256x128 and 1.2 mW for
+each 128x64, 19.8 mW in all. The fake SRAM views state an internal energy on
+every clock pin that would add about 3 mW to 6 mW a macro on top of these
+figures. The sign-off configuration therefore reads run-time copies of the SRAM
+views without internal power, so the figures above stand alone. Each SRAM clock
+goes through its own clock gate.
+
+Clock tree
+~~~~~~~~~~
+
+``core_clk`` enters at the north centre. The tree is built with these limits:
+
+==================================================  =============
+Quantity                                            Limit
+==================================================  =============
+insertion delay                                     350 ps
+skew                                                80 ps
+west and east port registers, arrival difference    25 ps
+clock pin slew at TT                                60 ps
+==================================================  =============
+
+The route to the far corner is about 300 ps at SS with RVT buffers and about
+240 ps with LVT, so the clock buffers are LVT. The 14 SRAM clock pins (25 fF
+each, as much as about 50 flop clock pins) are sinks of the register tree, and
+their load is counted when the tree is built. Each regfile's read and write
+clocks come from one buffer, so the bank loop sees no skew between them.
+
+Timing budgets
+--------------
+
+The setup uncertainty is 3% of each period (27 ps on ``core_clk``, 53 ps on
+``ctrl_clk``).
+
+===========================  ================================================================
+Path                         Budget at SS
+===========================  ================================================================
+``west_*`` to west register  889 - 489 - 27 = 373 ps, hold buffers included
+east register to ``east_*``  889 - 489 - 27 = 373 ps
+abutted link in the pair     output path of one instance, input path of the next and the
+                             skew between them, within 889 - 27 = 862 ps
+``s_axi_*`` in and out       1,778 - 711 - 53 = 1,014 ps
+scatter bank loop            about 720 ps of 862 with RVT logic (read 240, forward, field
+                             select and add 425, setup 55)
+lane request and grant       about 800 ps of 862 at RVT
+fusion                       two stages (lookup, then add and clamp)
+===========================  ================================================================
+
+The two port paths of the abutted link use 746 ps, which leaves 116 ps for the
+clock arrival difference between the two instances. The bank loop and the
+request-grant path close at RVT only because of their placement, so the adder
+sits beside the regfile pins and the arbiters sit among the lanes. Fusion in
+one stage would take about 1,040 ps at RVT and 870 ps at LVT, and would close
+only in SLVT, which is capped at 35% of cells.
+
+Corners and margins
+~~~~~~~~~~~~~~~~~~~
+
+=======================  ==========================================================
+Check                    Corner
+=======================  ==========================================================
+setup                    SS, 0.63 V, 100 C
+hold                     FF, 0.77 V, 0 C, and SS
+clock slew               TT
+=======================  ==========================================================
+
+Hold uncertainty is 10 ps. On-chip variation is 5%. The SRAM views exist at
+the typical corner only, so their timing is derated by 10%, and every figure
+that rests on them is an estimate.
