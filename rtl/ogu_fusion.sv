@@ -36,6 +36,8 @@ module ogu_fusion (
 
   logic group_valid;
   logic [1:0] field;
+  logic [3:0] field_select;
+  logic [3:0][3:0] group_saturated;
   logic [6:0] group;
   logic [3:0][63:0] group_mass;
   logic [127:0] group_evidence;
@@ -111,11 +113,18 @@ module ogu_fusion (
 
     logic [63:0] data;
 
+    logic [3:0] saturated;
+
+    // Flag masses above the table here, to keep the compare out of the lookup stage
     always_ff @(posedge mass_clk[bank]) begin
       data <= bank_read_data[bank];
+      for (int slot = 0; slot < 4; slot++) begin
+        saturated[slot] <= bank_read_data[bank][16 * slot + 8 +: 8] != 8'd0;
+      end
     end
 
     assign group_mass[bank] = data;
+    assign group_saturated[bank] = saturated;
   end
 
   ogu_clock_gate u_evidence_gate (
@@ -135,11 +144,14 @@ module ogu_fusion (
     if (rst) begin
       group_valid <= 1'b0;
       field <= 2'd0;
+      field_select <= 4'b0001;
     end else if (read_pending) begin
       group_valid <= 1'b1;
       field <= 2'd0;
+      field_select <= 4'b0001;
     end else if (group_valid) begin
       field <= field + 2'd1;
+      field_select <= {field_select[2:0], field_select[3]};
       if (field == 2'd3)
         group_valid <= 1'b0;
     end
@@ -147,8 +159,11 @@ module ogu_fusion (
 
   // Look up the prior of four cells, field by field
   for (genvar bank = 0; bank < 4; bank++) begin : g_lookup
-    assign mass[bank] = group_mass[bank][16 * field +: 16];
-    assign index[bank] = (mass[bank][15:8] != 8'd0) ? 8'd255 : mass[bank][7:0];
+    assign mass[bank] = ({16{field_select[0]}} & group_mass[bank][15:0])
+                      | ({16{field_select[1]}} & group_mass[bank][31:16])
+                      | ({16{field_select[2]}} & group_mass[bank][47:32])
+                      | ({16{field_select[3]}} & group_mass[bank][63:48]);
+    assign index[bank] = mass[bank][7:0] | {8{|(field_select & group_saturated[bank])}};
 
     ogu_prior_rom u_prior_rom (
       .index(index[bank]),

@@ -34,6 +34,7 @@ module ogu_scatter_bank (
   logic [1:0] add_field;
   logic [3:0] add_weight;
 
+  logic same_word;
   logic forward;
   logic take_read;
   logic [63:0] last_word;
@@ -70,6 +71,8 @@ module ogu_scatter_bank (
   end
 
   // Add stage
+  assign same_word = add_valid && read_word == add_word;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       add_valid <= 1'b0;
@@ -77,8 +80,8 @@ module ogu_scatter_bank (
       take_read <= 1'b0;
     end else begin
       add_valid <= read_valid;
-      forward <= read_valid && add_valid && read_word == add_word;
-      take_read <= read_valid && !(add_valid && read_word == add_word);
+      forward <= read_valid && same_word;
+      take_read <= read_valid && !same_word;
     end
   end
 
