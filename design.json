@@ -26,17 +26,74 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "ctrl_clk", "period_ns": 1.778, "target_ns": 1.778}
+    {
+      "port": "core_clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "ctrl_clk",
+      "period_ns": 1.778,
+      "target_ns": 1.778
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ctrl_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ctrl_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "ogu_tb",
+    "files": [
+      "tb/ogu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 4,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=smoke",
+      "+test=workload +seed=1",
+      "+test=workload +seed=2",
+      "+test=hits",
+      "+test=edges",
+      "+test=exit_flood",
+      "+test=core_reset",
+      "+test=ctrl_reset",
+      "+test=joint_reset",
+      "+test=axi",
+      "+test=chain",
+      "+test=reload"
+    ]
+  },
   "spec": "doc/interface.rst",
   "model": "model/ogu_model.py",
-  "macros": ["fakeram_256x128", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/ogu_func.sdc"]},
-  "goal": {"figure": "tile_cycle_margin", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/ogu_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "tile_cycle_margin",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

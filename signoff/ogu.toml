@@ -41,3 +41,69 @@ reason = "asynchronous resets, each released through its own two-flop synchronis
 scheme = "static"
 from = ["inst_id"]
 reason = "instance number tied off at the chip level and never changed while a clock runs"
+
+# Budgets that the locked limits leave to the implementation
+
+[[timing.port]]
+name = "west_*"
+modes = ["shift"]
+input_ns = [0.0, 0.489]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "east_*"
+modes = ["shift"]
+output_ns = [0.0, 0.489]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 0.711]
+output_ns = [0.0, 0.711]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 8
+
+# scan ports take half a period of their chain's clock in each mode
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 0.889]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 0.889]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.4445]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.4445]
+load_ff = 4
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.0]
+load_ff = 4
+
+# clocks, resets and static inputs have drivers but no budget; their bounds are set_max_delay
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
