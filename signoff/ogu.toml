@@ -107,3 +107,18 @@ load_ff = 4
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_R"
+
+# The floorplan check fails on a damaged placement
+[[fault]]
+name = "turned_macro"
+build = "openroad -no_init -exit tests/faults/turn_macro.tcl"
+command = "openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL orientation"
+needs = ["build/ogu/4_place.odb", "build/ogu/2_floorplan.odb"]
+
+[[fault]]
+name = "moved_chain_pin"
+build = "openroad -no_init -exit tests/faults/move_pin.tcl"
+command = "openroad -no_init -exit scripts/check_floorplan.tcl"
+says = "FAIL chain_tracks"
+needs = ["build/ogu/4_place.odb", "build/ogu/2_floorplan.odb"]

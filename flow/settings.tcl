@@ -1,0 +1,96 @@
+# Flow settings
+
+# Design and platform
+set design ogu
+set build_dir build/ogu
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 8
+
+# Libraries
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours {L R SL}
+set macro_counts {fakeram_256x128 6 fakeregfile_128x64 4}
+set macro_masters [dict keys $macro_counts]
+
+proc liberty_files {flavours corner} {
+    global lib_dir
+    set files {}
+    foreach flavour $flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]
+        }
+    }
+    return $files
+}
+
+proc macro_liberty_files {} {
+    global lib_dir macro_masters
+    lmap master $macro_masters { string cat $lib_dir/$master.lib }
+}
+
+proc lef_files {} {
+    global platform_dir tech_lef vt_flavours macro_masters
+    set files [list $tech_lef]
+    foreach flavour $vt_flavours {
+        lappend files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    foreach master $macro_masters {
+        lappend files $platform_dir/lef/$master.lef
+    }
+    return $files
+}
+
+# Synthesis
+set clock_period 889
+set synth_flavours {L R}
+set flop_flavour L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
+set tie_flavour L
+
+# Floorplan
+set start_utilisation 0.54
+set width_over_height 2.0
+set row_height 0.270
+set site_width 0.054
+set core_margin 2.16
+set sram_channel 11.0
+set bank_channel 10.0
+set bank_gap 6.0
+set macro_halo 2.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set particle_sram_pattern *particle_store*
+set tile_sram_pattern *tile_buffer*
+set bank_sram_pattern *bank*
+
+# Pins
+set chain_pin_step 0.144
+set chain_band_margin 2.0
+set north_pin_step 0.192
+
+# Scan
+set flop_scan_twins {
+    DFFHQNx1 SDFHx1
+    DFFHQNx2 SDFHx2
+    DFFHQNx3 SDFHx3
+}
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 10.8
+set via_cut_pitch {0.34 0.08}
+
+# Placement and repair
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.62
+set max_fanout 24
+set resizer_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFFHQ* */DFFL* */SDFL* */DHL* */DLL*}
+set setup_margin 10
+set slvt_share_limit 0.35
