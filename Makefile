@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair detail check ci-flow ci ci-function ci-early cases prior-table clean FORCE
+.PHONY: synth floorplan pdn place repair detail check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -94,6 +94,10 @@ ci-function:
 
 ci-early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+# Layout picture for the run records
+picture: $(BUILD)/6_detail.odb
+	convert $(BUILD)/layout.png -resize 800x -colors 64 runs/ogu_placed.png
 
 # Generated sources
 prior-table:
