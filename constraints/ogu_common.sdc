@@ -68,8 +68,8 @@ set_false_path -hold -from [get_ports inst_id*]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports {scan_en test_mode}]
 set_false_path -hold -from [get_ports {scan_en test_mode}]
 
-# Every crossing between the clocks goes through ogu_sync or is a snapshot qualified by a synchronised toggle.
-# Bound it to the smaller period so that snapshot data settle before the toggle is seen, and leave hold out.
+# Every crossing between the clocks goes through ogu_sync or is a snapshot qualified by a synchronised request.
+# Bound it to the smaller period so that snapshot data settle before the request is seen, and leave hold out.
 set crossing_bound [expr {min($core_period, $ctrl_period)}]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ctrl_clk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks ctrl_clk] -to [get_clocks core_clk]

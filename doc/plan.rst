@@ -293,16 +293,17 @@ core at 54%                              about 27,900
 =======================================  ==============
 
 With W = 2H this gives about 236 um by 118 um. The final size is recomputed from
-the first synthesis and then frozen. The measured figures go in this table, each
+the first synthesis and then frozen. The outline is the die; the core is
+inset 2.16 um on every side so that the outer rails keep their vias. The measured figures go in this table, each
 with the run in ``runs/`` that gave it:
 
 =======================================  ==============  ============  ===================
 Figure                                   Estimate        Measured      Run
 =======================================  ==============  ============  ===================
-standard cells                           50,000          not yet run   first synthesis
-standard cell area (um2)                 5,500           not yet run   first synthesis
-outline (um)                             236 x 118       not yet run   floorplan
-utilisation                              54%             not yet run   global placement
+standard cells                           50,000          39,070        synthesis, r3
+standard cell area (um2)                 5,500           5,525         floorplan, r3
+outline (um)                             236 x 118       243 x 121.5   floorplan, r3
+utilisation                              54%             53.9%         floorplan, r3
 =======================================  ==============  ============  ===================
 
 .. code-block:: text
