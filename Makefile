@@ -14,7 +14,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 SDC := $(wildcard constraints/*.sdc)
 COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair detail check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
+.PHONY: synth floorplan pdn place repair detail scan cts check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -22,6 +22,8 @@ pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
 repair: $(BUILD)/5_repair.odb
 detail: $(BUILD)/6_detail.odb
+scan: $(BUILD)/7_scan.odb
+cts: $(BUILD)/8_cts.odb
 
 # Stage inputs by content
 # A stamp is rewritten only when the hashes of its inputs change, so that a new date alone redoes nothing.
@@ -47,6 +49,12 @@ $(HASH)/repair: $(BUILD)/4_place.odb flow/repair.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/detail: $(BUILD)/5_repair.odb flow/detail.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/scan: $(BUILD)/6_detail.odb flow/scan.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/cts: $(BUILD)/7_scan.odb flow/cts.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 # Run one stage with its log and run time
@@ -76,6 +84,12 @@ $(BUILD)/5_repair.odb: $(HASH)/repair
 $(BUILD)/6_detail.odb: $(HASH)/detail
 	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/detail.tcl,6_detail)
 
+$(BUILD)/7_scan.odb: $(HASH)/scan
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/scan.tcl,7_scan)
+
+$(BUILD)/8_cts.odb: $(HASH)/cts
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,8_cts)
+
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/4_place.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,check_floorplan)
@@ -90,7 +104,7 @@ SIGNOFF_CORES ?= 8
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,goals,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
 ci-early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)

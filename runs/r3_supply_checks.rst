@@ -25,3 +25,12 @@ fails ``chain_tracks``. Both damages are the ``[[fault]]`` entries of
 The early sign-off run on the placed database (``signoff run --early``) passes
 ``lock``, ``placement`` (taps), ``sdc``, ``constrained`` and ``exceptions`` in
 both modes.
+
+The supply check itself was seen to fail on a scratch copy of the placed
+database with the global connection rules removed and one ``VDD`` pin
+disconnected:
+
+.. code-block:: text
+
+   fault: 8117 supply pins without a net
+   Error: fault: 8117 supply pins are not connected
