@@ -38,6 +38,27 @@ modes = ["func"]
 reason = "asynchronous resets, each released through its own two-flop synchroniser"
 
 [[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ctrl_rst_n"]
+modes = ["shift"]
+reason = "in shift the resets are held inactive; test_mode may route each pin around its synchroniser for test"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.params_request", "u_cdc.params_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
+reason = "four-phase level handshakes of the parameter and status snapshots, each level through a two-flop ogu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core_reset.release_stage", "u_ctrl_reset.release_stage"]
+reason = "each domain's synchronised reset is synchronised again into the other domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.params_snapshot", "u_cdc.status_held"]
+reason = "snapshots held stable from the rising request to the falling acknowledge, captured on the synchronised request"
+
+[[crossing]]
 scheme = "static"
 from = ["inst_id"]
 reason = "instance number tied off at the chip level and never changed while a clock runs"
