@@ -34,3 +34,18 @@ disconnected:
 
    fault: 8117 supply pins without a net
    Error: fault: 8117 supply pins are not connected
+
+The other stops of the flow were seen to fail on scratch copies as well. A
+constraint that names a missing port stops the first stage that reads the
+SDC:
+
+.. code-block:: text
+
+   Error: constraints: [WARNING STA-0366] port 'no_such_port' not found.
+
+With the output delays of ``east_*`` removed, the placement stage stops
+before placing, on the endpoints that ``check_setup`` leaves open:
+
+.. code-block:: text
+
+   Error: place: check_setup leaves 274 items open: {east_data[0]} {east_data[100]} ...
