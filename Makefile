@@ -104,7 +104,7 @@ SIGNOFF_CORES ?= 8
 ci: ci-function ci-flow ci-early
 
 ci-function:
-	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,goals,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
 ci-early: $(BUILD)/4_place.odb
 	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)

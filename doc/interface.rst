@@ -341,11 +341,13 @@ an apply with CLEAR_ERRORS at 1 when the core takes the apply.
 
 ``FRAME_CYCLES`` counts ``core_clk`` cycles from the cycle in which the frame
 starts to the cycle in which the last record is written into the tile buffer.
+It saturates at 0xFFFF, so a ``CYCLE_LIMIT`` of 0xFFFF never sets OVERRUN.
 
 Registers 0x040 to 0x05C are a snapshot of the core's state, which the core
 sends across continuously. A value is at most 40 ``ctrl_clk`` cycles old. They
 read as 0 until the first snapshot after a control reset arrives, which
-``STATUS.SNAPSHOT_VALID`` shows.
+``STATUS.SNAPSHOT_VALID`` shows. That first snapshot is one that the core
+starts after the control reset has ended, so it is never older than the reset.
 
 Responses
 ~~~~~~~~~

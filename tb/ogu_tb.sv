@@ -1351,6 +1351,58 @@ module ogu_tb;
     unload_and_compare({name, " unload"}, 1'b1);
   endtask
 
+  // Load particles that do not move so that cell c ends the frame with a mass
+  // of c, for c up to 255, which reads every entry of the prior table. The
+  // evidence of those cells is 0, so their log-odds are the table itself.
+  task automatic prior_table_frame();
+    logic [31:0] particles [$];
+    logic [31:0] particle;
+    logic [31:0] swap;
+    logic [127:0] data;
+    int left;
+    int weight;
+    int other;
+
+    // split each mass into weights of at most 15
+    for (int cell_number = 0; cell_number < 256; cell_number++) begin
+      left = cell_number;
+      while (left > 0) begin
+        weight = left > 15 ? 15 : left;
+        left -= weight;
+        particle = random_word();
+        particle[10:0] = 11'(cell_number);
+        particle[27:19] = '0;
+        particle[31:28] = 4'(weight);
+        particles.push_back(particle);
+      end
+    end
+    while (particles.size() % 4 != 0) particles.push_back(32'h0);
+
+    // shuffle the slots so that the lanes meet on the banks
+    for (int index = particles.size() - 1; index > 0; index--) begin
+      other = random_below(index + 1);
+      swap = particles[index];
+      particles[index] = particles[other];
+      particles[other] = swap;
+    end
+
+    note($sformatf("prior table frame: %0d particles give cell c a mass of c for c below 256", particles.size()));
+    stage_reset_parameters();
+    for (int index = 5; index < 9; index++) staged_parameters[index] = 32'h0;
+    staged_parameters[1] = 32'h0;
+    staged_parameters[2] = 32'h0;
+    apply_staged(1'b0);
+    send_tile_clear();
+    for (int beat = 0; beat < particles.size() / 4; beat++) begin
+      for (int lane = 0; lane < 4; lane++) data[32 * lane +: 32] = particles[4 * beat + lane];
+      send_particle_beat(data);
+    end
+    random_evidence();
+    for (int beat = 0; beat < 16; beat++) model_evidence[beat] = '0;
+    send_evidence(0, 128);
+    run_model_frame("prior table frame");
+  endtask
+
   task automatic test_exit_flood();
     longint start_edge;
     read_case("exit_all");
@@ -1628,6 +1680,64 @@ module ogu_tb;
       end
     end
     unload_and_compare("unload after frame 1", 1'b0);
+    long_ctrl_reset_with_loading();
+  endtask
+
+  // Hold ctrl_rst_n low for 150 ctrl cycles and load four particle beats in
+  // its last 20. A snapshot taken while the control side is in reset would
+  // show the old LOADED_COUNT after the release, so every nonzero read must
+  // show the new one.
+  task automatic long_ctrl_reset_with_loading();
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [1:0] response;
+    bit completed;
+    longint taken_edge;
+    longint fall_edge;
+    longint release_edge;
+    int old_loaded;
+    int stale_reads;
+    int reads;
+
+    // load late in a long ctrl reset
+    old_loaded = model_loaded;
+    note($sformatf("ctrl reset of 150 ctrl cycles, four particle beats in its last 20, LOADED_COUNT %0d before",
+                   old_loaded));
+    @(posedge ctrl_clk);
+    #(ctrl_drive);
+    ctrl_rst_n = 1'b0;
+    fall_edge = ctrl_edges_passed();
+    wait_ctrl_cycles(132);
+    for (int beat = 0; beat < 4; beat++) send_particle_beat(random_data());
+    wait_queue_empty();
+    if (ctrl_edges_passed() > fall_edge + 140) fatal("particle beats left too late in the ctrl reset");
+    while (ctrl_edges_passed() < fall_edge + 150) @(posedge ctrl_clk);
+    #(ctrl_drive);
+    ctrl_rst_n = 1'b1;
+    ctrl_release_edge = ctrl_edges_passed() + 1;
+    release_edge = ctrl_release_edge;
+
+    // poll LOADED_COUNT from the first edge that takes a request
+    stale_reads = 0;
+    reads = 0;
+    value = '0;
+    while (ctrl_edges_passed() < release_edge) @(posedge ctrl_clk);
+    while (value == 32'd0) begin
+      axi_read(ADDRESS_LOADED_COUNT, value, response, completed, taken_edge);
+      reads++;
+      if (!completed || response != OKAY) fail($sformatf("LOADED_COUNT read after the long ctrl reset answered %b", response));
+      if (value != 32'd0 && value != 32'(model_loaded)) begin
+        stale_reads++;
+        fail($sformatf("LOADED_COUNT reads %0d at ctrl edge %0d after the release, expected 0 or %0d",
+                       value, taken_edge - release_edge + 1, model_loaded));
+        value = '0;
+      end
+      if (reads > 40) fatal("LOADED_COUNT reads 0 for 40 reads after the long ctrl reset");
+    end
+    read_register(ADDRESS_STATUS, status);
+    if (status != STATUS_SNAPSHOT_VALID) fail($sformatf("STATUS reads %h after the long ctrl reset", status));
+    if (stale_reads == 0)
+      note($sformatf("first snapshot after the long ctrl reset shows LOADED_COUNT %0d, read %0d", model_loaded, reads));
   endtask
 
   // Run random register traffic, applies included, and pulse both resets
@@ -1658,6 +1768,10 @@ module ogu_tb;
         pulse_both_resets(foreign_valid_beat(), foreign_valid_beat());
       end
     join
+    check_joint_reset_state();
+  endtask
+
+  task automatic check_joint_reset_state();
     read_after_ctrl_reset(ADDRESS_ID, {16'h4F47, 4'd0, 4'(lanes), 5'd0, OWN_ID}, "ID");
     check_parameter_registers(RESET_PARAMETERS, "after both resets");
     wait_snapshot();
@@ -1665,6 +1779,41 @@ module ogu_tb;
     expect_register(ADDRESS_PHASE, {29'b0, PHASE_IDLE}, "PHASE after both resets");
     expect_register(ADDRESS_LOADED_COUNT, 32'd0, "LOADED_COUNT after both resets");
     expect_register(ADDRESS_ERRORS, 32'd0, "ERRORS after both resets");
+  endtask
+
+  // Run with test_mode at 1, which must leave the design working while the
+  // reset pins are high, then assert both resets in test mode. test_mode
+  // returns to 0 before the pins rise, so the release is the functional one.
+  task automatic test_mode_resets();
+    logic [31:0] value;
+    note("test_mode at 1 with register traffic and particle beats, then both resets");
+    test_mode = 1'b1;
+    write_register(ADDRESS_INTERVAL, 32'h33);
+    expect_register(ADDRESS_INTERVAL, 32'h33, "INTERVAL in test mode");
+    for (int beat = 0; beat < 2; beat++) send_particle_beat(random_data());
+    wait_queue_empty();
+    wait_snapshot();
+    expect_register(ADDRESS_LOADED_COUNT, 32'(model_loaded), "LOADED_COUNT in test mode");
+    @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b0;
+    ctrl_rst_n = 1'b0;
+    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    #(core_drive);
+    test_mode = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #(core_drive);
+    core_rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+    ctrl_release_edge = ctrl_edges_passed() + 1;
+    forget_core_state();
+    @(posedge core_clk);
+    void'(queue_raw(foreign_valid_beat()));
+    @(posedge core_clk);
+    void'(queue_raw(foreign_valid_beat()));
+    check_joint_reset_state();
+    read_register(ADDRESS_STATUS, value);
+    if (value != STATUS_SNAPSHOT_VALID) fail($sformatf("STATUS reads %h after the test mode reset", value));
   endtask
 
   task automatic test_joint_reset();
@@ -1687,6 +1836,7 @@ module ogu_tb;
       note($sformatf("both resets %0d cycles into register traffic", reset_delay));
       joint_reset_in_traffic(reset_delay);
     end
+    test_mode_resets();
 
     // smoke on the parameters that the resets left
     read_case("smoke");
@@ -1729,6 +1879,55 @@ module ogu_tb;
       if (second_response == SLVERR) refusals++;
     end
     wait_apply_done();
+  endtask
+
+  // Run one frame of resident particles that do not move, with the
+  // evidence in before the start, and return FRAME_CYCLES.
+  task automatic still_frame(input string label, output int cycles);
+    logic [31:0] value;
+    random_evidence();
+    send_evidence(0, 128);
+    run_model_frame(label);
+    wait_snapshot();
+    check_status_registers(PHASE_IDLE);
+    read_register(ADDRESS_FRAME_CYCLES, value);
+    cycles = int'(value);
+  endtask
+
+  // The same frame three times, so with the same length F, first with no
+  // limit, then with CYCLE_LIMIT at F - 1 and at F.
+  task automatic cycle_limit_edges();
+    int first_cycles;
+    int cycles;
+    logic [31:0] value;
+
+    // stop the particles and find the frame length
+    note("frames of particles that do not move, to find their FRAME_CYCLES");
+    staged_parameters[0] = 32'h0;
+    staged_parameters[1] = 32'h0;
+    staged_parameters[2] = 32'h0;
+    staged_parameters[4] = 32'hFFFF;
+    for (int index = 5; index < 9; index++) staged_parameters[index] = 32'h0;
+    apply_staged(1'b1);
+    still_frame("frame of still particles with no cycle limit", first_cycles);
+    if (first_cycles <= 512 || first_cycles >= 2400) fatal($sformatf("FRAME_CYCLES reads %0d", first_cycles));
+
+    // one cycle below the frame length
+    note($sformatf("FRAME_CYCLES %0d, the same frame with CYCLE_LIMIT %0d", first_cycles, first_cycles - 1));
+    staged_parameters[4] = 32'(first_cycles - 1);
+    apply_staged(1'b0);
+    expected_errors |= ERROR_OVERRUN;
+    still_frame("frame one cycle over CYCLE_LIMIT", cycles);
+    if (cycles != first_cycles) fail($sformatf("FRAME_CYCLES reads %0d for the same frame, expected %0d", cycles, first_cycles));
+
+    // exactly at the frame length
+    note($sformatf("the same frame with CYCLE_LIMIT %0d and the errors cleared", first_cycles));
+    staged_parameters[4] = 32'(first_cycles);
+    apply_staged(1'b1);
+    still_frame("frame exactly at CYCLE_LIMIT", cycles);
+    if (cycles != first_cycles) fail($sformatf("FRAME_CYCLES reads %0d for the same frame, expected %0d", cycles, first_cycles));
+    read_register(ADDRESS_ERRORS, value);
+    if (value[4]) fail($sformatf("ERRORS reads %h after a frame of exactly CYCLE_LIMIT cycles", value));
   endtask
 
   task automatic test_axi();
@@ -1793,6 +1992,11 @@ module ogu_tb;
     expect_register(ADDRESS_CYCLE_LIMIT, 32'h12CD, "CYCLE_LIMIT after a byte 1 write");
     write_bytes(ADDRESS_CYCLE_LIMIT, 32'h0000FF77, 4'b0000);
     expect_register(ADDRESS_CYCLE_LIMIT, 32'h12CD, "CYCLE_LIMIT after a write with no strobes");
+    for (int index = 0; index < 3; index++) begin
+      write_bytes(ADDRESS_INTERVAL + 12'(4 * index), ~expected[index], 4'b1110);
+      expect_register(ADDRESS_INTERVAL + 12'(4 * index), expected[index] & PARAMETER_MASKS[index],
+                      {PARAMETER_NAMES[index], " after a write without byte 0"});
+    end
     write_register(ADDRESS_INTERVAL + 12'h5, 32'h5A);
     expect_register(ADDRESS_INTERVAL + 12'h6, 32'h5A, "EGO_X through address bits 1:0");
     expected[1] = 32'h5A;
@@ -1917,6 +2121,24 @@ module ogu_tb;
     expect_register(ADDRESS_LOADED_COUNT, 32'd64, "LOADED_COUNT beyond PARTICLE_LIMIT");
     expect_register(ADDRESS_ERRORS, {27'b0, expected_errors}, "ERRORS beyond PARTICLE_LIMIT");
 
+    // limits that are not a multiple of four
+    note("PARTICLE_LIMIT of 67 and then 68, each with one more particle beat");
+    staged_parameters[3] = 67;
+    apply_staged(1'b0);
+    void'(queue_beat(KIND_PARTICLES, random_data()));
+    wait_queue_empty();
+    wait_snapshot();
+    expect_register(ADDRESS_LOADED_COUNT, 32'd64, "LOADED_COUNT after a beat beyond a PARTICLE_LIMIT of 67");
+    staged_parameters[3] = 68;
+    apply_staged(1'b0);
+    send_particle_beat(case_particles[0]);
+    wait_queue_empty();
+    wait_snapshot();
+    expect_register(ADDRESS_LOADED_COUNT, 32'd68, "LOADED_COUNT after a beat up to a PARTICLE_LIMIT of 68");
+
+    // cycle limit at the frame's own length and one below it
+    cycle_limit_edges();
+
     // cycle limit, written while an apply is in flight
     note("CYCLE_LIMIT of 100, written while an apply is in flight");
     write_register(ADDRESS_CONTROL, 32'h1);
@@ -1978,14 +2200,23 @@ module ogu_tb;
     expect_register(ADDRESS_ERRORS, {27'b0, expected_errors}, "ERRORS after unknown kinds");
     expect_register(ADDRESS_PHASE, {29'b0, PHASE_IDLE}, "PHASE after unknown kinds");
 
+    // unload of the empty store
+    note("unload with no particles loaded");
+    void'(queue_beat(KIND_UNLOAD, random_data()));
+    expect_no_results(100, "an unload of the empty store");
+    wait_snapshot();
+    expect_register(ADDRESS_PHASE, {29'b0, PHASE_IDLE}, "PHASE after an empty unload");
+    expect_register(ADDRESS_ERRORS, {27'b0, expected_errors}, "ERRORS after an empty unload");
+
     // held frame start, second one in the sweep
     read_case("smoke");
     read_frame(0);
     apply_staged(1'b0);
     slot_percent = 40;
-    note("two tile clears, smoke particles, 64 evidence beats, two frame starts in the sweep");
+    note("two tile clears, an unload, smoke particles, 64 evidence beats, two frame starts in the sweep");
     send_tile_clear();
     send_tile_clear();
+    void'(queue_beat(KIND_UNLOAD, random_data()));
     case_frames_before = frames_completed;
     send_case_particles(0, case_beats);
     send_evidence(0, 64);
@@ -2021,10 +2252,12 @@ module ogu_tb;
 
         // wrong commands in fuse
         wait_core_cycles(150);
-        note("evidence and particles in fuse");
+        note("evidence, particles, unload, frame start and tile clear in fuse");
         void'(queue_beat(KIND_EVIDENCE, random_data()));
         void'(queue_beat(KIND_PARTICLES, random_data()));
         void'(queue_beat(KIND_UNLOAD, random_data()));
+        void'(queue_beat(KIND_FRAME_START, random_data()));
+        void'(queue_beat(KIND_TILE_CLEAR, random_data()));
 
         // wrong commands in send
         while (order_records < 4) @(posedge core_clk);
@@ -2044,7 +2277,7 @@ module ogu_tb;
     expect_register(ADDRESS_ERRORS, {27'b0, expected_errors}, "ERRORS after misplaced commands");
 
     // wrong commands during unload
-    note("unload with evidence, particles and frame start behind it");
+    note("unload with evidence, particles, frame start, unload and tile clear behind it");
     for (int slot = 0; slot < 64; slot++) model_slots[slot] = case_unload[slot / 4][32 * (slot % 4) +: 32];
     model_loaded = 64;
     fork
@@ -2054,6 +2287,8 @@ module ogu_tb;
         void'(queue_beat(KIND_EVIDENCE, random_data()));
         void'(queue_beat(KIND_PARTICLES, random_data()));
         void'(queue_beat(KIND_FRAME_START, random_data()));
+        void'(queue_beat(KIND_UNLOAD, random_data()));
+        void'(queue_beat(KIND_TILE_CLEAR, random_data()));
       end
     join
 
@@ -2069,6 +2304,34 @@ module ogu_tb;
     expect_register(ADDRESS_EVIDENCE_COUNT, 32'd128, "EVIDENCE_COUNT after 129 beats");
     expect_register(ADDRESS_ERRORS, {27'b0, expected_errors}, "ERRORS after 129 evidence beats");
     run_model_frame("second frame after 129 evidence beats");
+    long_frame();
+  endtask
+
+  // Start a frame with no evidence and send the evidence 66,000 cycles
+  // later, so that FRAME_CYCLES saturates. A saturated count equals the
+  // reset CYCLE_LIMIT and does not exceed it, so OVERRUN stays clear.
+  task automatic long_frame();
+    longint start_edge;
+    logic [31:0] value;
+    note("frame start with no evidence, half the evidence in, the rest 66,000 cycles after the start");
+    random_evidence();
+    start_frame(start_edge);
+    send_evidence(0, 64);
+    wait_queue_empty();
+    wait_snapshot();
+    expect_register(ADDRESS_PHASE, {29'b0, PHASE_PREDICT}, "PHASE while the frame waits for evidence");
+    expect_register(ADDRESS_EVIDENCE_COUNT, 32'd64, "EVIDENCE_COUNT while the frame waits for evidence");
+    if (pending_parameters[4] != 32'hFFFF) fatal("the long frame needs a CYCLE_LIMIT of 0xFFFF");
+    while (core_edge_now() < start_edge + 66000) @(posedge core_clk);
+    send_evidence(64, 64);
+    model_frame(frames_completed + 1);
+    collect_frame("frame over 65,535 cycles");
+    if (compare_frame("frame over 65,535 cycles", 1'b1) == 0)
+      note("frame over 65,535 cycles matches the model, without OVERRUN");
+    wait_snapshot();
+    read_register(ADDRESS_FRAME_CYCLES, value);
+    if (value != 32'hFFFF) fail($sformatf("FRAME_CYCLES reads %h after a frame of %0d cycles, expected ffff",
+                                         value, seen_status_edge - start_edge));
   endtask
 
   // main
@@ -2095,7 +2358,7 @@ module ogu_tb;
              core_period, ctrl_period, ctrl_start - core_start);
 
     // start clocks and the watchdog
-    watchdog_time = (test_name == "exit_flood" ? 60000 : 30000) * core_period;
+    watchdog_time = (test_name == "chain" ? 110000 : (test_name == "exit_flood" ? 60000 : 30000)) * core_period;
     fork
       run_core_clock();
       run_ctrl_clock();
@@ -2110,7 +2373,10 @@ module ogu_tb;
     case (test_name)
       "smoke": test_smoke();
       "workload": if (seed == 2) test_workload_two_frames(); else test_workload_throughput();
-      "hits": test_case_run("hits", 60);
+      "hits": begin
+        test_case_run("hits", 60);
+        prior_table_frame();
+      end
       "edges": test_case_run("edges", 60);
       "exit_flood": test_exit_flood();
       "core_reset": test_core_reset();

@@ -59,7 +59,7 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/ogu.toml --only lock,design,bench,goals,mutants`, the
+It runs `signoff run signoff/ogu.toml --only lock,design,bench,goals,coverage,mutants`, the
 flow through global placement with the floorplan check, and the early sign-off
 run on the placed database. Other targets:
 
