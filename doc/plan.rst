@@ -372,6 +372,12 @@ figures. The sign-off configuration therefore reads run-time copies of the SRAM
 views without internal power, so the figures above stand alone. Each SRAM clock
 goes through its own clock gate.
 
+At the ``ogu_pair`` level each ``ogu`` is a macro whose timing model states no
+power, so the M8 and M9 grid would otherwise be analysed without the current of
+the two blocks. The pair's sign-off configuration therefore sets
+``power.macro_mw`` for ``ogu`` to the block's own workload power, SRAM figures
+included, and the pair's analysed power must be at least twice that figure.
+
 Clock tree
 ~~~~~~~~~~
 

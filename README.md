@@ -18,6 +18,8 @@ figure below comes from commit `54b5658` or the runs named beside it.
 | Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +3.1 ps, TNS 0, ideal clocks, placed | r3 (`runs/`) |
 | Control clock | 1,778 ps | met in the same run | r3 |
 | Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | `signoff run --only bench`, test=workload,seed=1 |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | `signoff run --only mutants,coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same run |
 | Chain pass-through latency | 3 cycles, every beat | 3 cycles, checked on every beat of every bench run | bench |
 | Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% | r3 |
 | Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs on M4/M6, south empty | r3, `make check` |
