@@ -49,3 +49,11 @@ before placing, on the endpoints that ``check_setup`` leaves open:
 .. code-block:: text
 
    Error: place: check_setup leaves 274 items open: {east_data[0]} {east_data[100]} ...
+
+``signoff run signoff/ogu.toml --only faults`` plants both damages in copies
+of the project and passes:
+
+.. code-block:: text
+
+   moved_chain_pin  the command exited with 1 and printed 'FAIL chain_tracks'
+   turned_macro     the command exited with 1 and printed 'FAIL orientation'
