@@ -10,7 +10,8 @@ log-odds record per cell. Eight instances abut in a west-to-east row on one
 
 ![Placed ogu macro (run r3)](runs/ogu_placed.png)
 
-The macro is placed but not yet routed, and it is **not signed off**. Every
+The macro is placed, scan-stitched and clock-tree built, but not yet routed,
+and it is **not signed off**. Every
 figure below comes from commit `54b5658` or the runs named beside it.
 
 | Target | Limit | Measured | Run |
@@ -26,16 +27,16 @@ figure below comes from commit `54b5658` or the runs named beside it.
 | Signal layers | M1 to M7 | M1 to M7 | r3, `make check` |
 | SLVT share | at most 35% | 0% (LVT 32.5%, RVT 67.5%) | r3 |
 | Size | about 50,000 placed cells | 45,698 standard cells (40,542 logic) at `LANES` = 4 | r3, `runs/size.rst` |
-| Clock insertion, skew, port registers | 350, 80, 25 ps | not measured: no clock tree yet | |
-| Hold at SS and FF | 10 ps uncertainty | not timed: no clock tree yet | |
+| Clock insertion, skew, port registers | 350, 80, 25 ps | 344.8, 73.5, 22.5 ps at SS, placement estimates; 38 clock pins above 60 ps slew | r4 (`make cts`) |
+| Setup and hold after the tree | no negative slack | setup +10.0 ps SS; hold +17.0 ps SS, +2.4 ps FF | r4 |
 | Static IR drop | 1.2% in the block | not measured: not routed | |
 | Timing models, abutted pair | within 10 ps, pair closes | not built | |
 
 What is closed: the specification, the reference model, the RTL at full size,
 the testbench (twelve runs passing, mutants above their bars), the constraints
 in both modes, and the flow through detailed placement with its floorplan
-check. What is open stands in `signoff/pending`: scan stitching, the clock
-tree, routing, the hand-off views, the `ogu_pair` level and every sign-off
+check, and first scan and clock-tree stages (run r4). What is open stands in
+`signoff/pending`: clock-pin slew, routing, the hand-off views, the `ogu_pair` level and every sign-off
 check that needs a routed database.
 
 ## Tools
@@ -68,7 +69,7 @@ run on the placed database. Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | `build/ogu/synth.v` and `build/ogu/synth_stat.txt` |
-| `make floorplan`, `pdn`, `place`, `repair`, `detail` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
 | `make check` | the floorplan and scan check on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make prior-table` | regenerates `rtl/ogu_prior_rom.sv` |
