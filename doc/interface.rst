@@ -427,4 +427,7 @@ Test inputs
 ``scan_en`` and ``test_mode`` are 0 in functional mode. In the shift mode
 ``scan_en`` is 1, and ``scan_in[k]`` reaches ``scan_out[k]`` through chain
 ``k``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctrl_clk``.
+Each stage of a chain inverts the bit it passes on, because the ASAP7 scan flop
+has only an inverted output. The chain lengths follow the netlist, and the scan
+stage of the flow writes them to ``build/ogu/reports/scan_chains.txt``.
 ``test_mode`` at 1 makes each reset synchroniser pass its pin straight through.
