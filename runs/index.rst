@@ -15,7 +15,7 @@ Run  Commit        Stage reached       WNS (ps)   TNS (ps)  Hold   Overflow  DRC
 r1   work tree     detailed placement  -2.9       -15.5     n/a    0         n/a    15,479 (55%)
 r2   work tree     detailed placement  +3.1       0         n/a    0         n/a    15,479 (55%)
 r3   ``54b5658``   detailed placement  +3.1       0         n/a    0         n/a    15,479 (55%)
-r4   see record    clock tree          +10.0      0         +2.4   n/a       n/a    15,987 (57%)
+r4   ``1d0205f``   clock tree          +10.0      0         +2.4   n/a       n/a    15,987 (57%)
 ===  ============  ==================  =========  ========  =====  ========  =====  ====================
 
 Records:
