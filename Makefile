@@ -11,10 +11,10 @@ HASH := $(BUILD)/hash
 LOGS := $(BUILD)/logs
 
 RTL := $(sort $(wildcard rtl/*.sv))
-SDC := $(wildcard constraints/*.sdc)
+SDC := constraints/ogu_common.sdc constraints/ogu_func.sdc constraints/ogu_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: synth floorplan pdn place repair detail scan cts check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
+.PHONY: sram-views synth floorplan pdn place repair detail scan cts groute route eco finish gds final check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -24,6 +24,12 @@ repair: $(BUILD)/5_repair.odb
 detail: $(BUILD)/6_detail.odb
 scan: $(BUILD)/7_scan.odb
 cts: $(BUILD)/8_cts.odb
+groute: $(BUILD)/9_groute.odb
+route: $(BUILD)/10_route.odb
+eco: $(BUILD)/10_eco.odb
+finish: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
+final: gds
 
 # Stage inputs by content
 # A stamp is rewritten only when the hashes of its inputs change, so that a new date alone redoes nothing.
@@ -55,6 +61,21 @@ $(HASH)/scan: $(BUILD)/6_detail.odb flow/scan.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/cts: $(BUILD)/7_scan.odb flow/cts.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/groute: $(BUILD)/8_cts.odb flow/groute.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/route: $(BUILD)/9_groute.odb flow/droute.tcl $(COMMON) FORCE
+	$(stamp)
+
+$(HASH)/eco: $(BUILD)/10_route.odb flow/eco.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/finish: $(BUILD)/10_eco.odb flow/finish.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/gds: $(BUILD)/final.def FORCE
 	$(stamp)
 
 # Run one stage with its log and run time
@@ -90,6 +111,34 @@ $(BUILD)/7_scan.odb: $(HASH)/scan
 $(BUILD)/8_cts.odb: $(HASH)/cts
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/cts.tcl,8_cts)
 
+$(BUILD)/9_groute.odb: $(HASH)/groute
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/groute.tcl,9_groute)
+
+$(BUILD)/10_route.odb: $(HASH)/route
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/droute.tcl,10_route)
+
+$(BUILD)/10_eco.odb: $(HASH)/eco
+	$(call run_stage,$(OPENROAD) -no_init -exit flow/eco.tcl,10_eco)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(HASH)/finish
+	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/finish.tcl,11_finish)
+
+# Stream the GDS with the platform's layer map
+# The technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
+CELL_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+CELL_GDS = $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(HASH)/gds
+	@mkdir -p $(LOGS)
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --lef-files $(CELL_LEFS) --reference-dir $(BUILD)
+	GDS_ALLOW_EMPTY='fake.*' klayout -zz -rd design_name=ogu -rd in_def=$(BUILD)/final.def -rd in_files="$(CELL_GDS)" \
+		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/12_gds.log
+
 # Floorplan and scan targets on the placed design
 check: $(BUILD)/4_place.odb
 	$(call run_stage,$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl,check_floorplan)
@@ -103,11 +152,18 @@ SIGNOFF_CORES ?= 8
 
 ci: ci-function ci-flow ci-early
 
-ci-function:
+ci-function: sram-views
 	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,goals,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
-ci-early: $(BUILD)/4_place.odb
+ci-early: $(BUILD)/4_place.odb sram-views
 	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+# SRAM views for sign-off, without internal power
+SRAM_VIEWS := build/sram_views/fakeram_256x128.lib build/sram_views/fakeregfile_128x64.lib
+sram-views: $(SRAM_VIEWS)
+
+$(SRAM_VIEWS) &: scripts/sram_views.py
+	python3 -B scripts/sram_views.py build/sram_views
 
 # Layout picture for the run records
 picture: $(BUILD)/6_detail.odb
@@ -122,3 +178,6 @@ cases:
 
 clean:
 	rm -rf $(BUILD)
+
+# Project checks
+include scripts/sim.mk scripts/checks.mk

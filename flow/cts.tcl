@@ -17,13 +17,16 @@ read_constraints
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Estimate clock wires on M5
-# The platform's clock estimate is 51 ohm/um, and the tree is routed on M5 at about 19.
-set_wire_rc -clock -layer M5
+# Estimate clock wires as M3
+# Global routing puts the leaves on M2 and M3 and the trunks on M4 and M5 with detours, and its clock wires
+# read 1.5 to 2 times slower than an M5 estimate (59 ps more insertion on some branches). M3's 36 ohm/um
+# matches them, and sits between the platform's 51 and M5's 19.
+set_wire_rc -clock -layer M3
 set_dont_use [get_lib_cells $resizer_dont_use]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu_per_um [$block getDbUnitsPerMicron]
 
 # Upsize the clock gates
 # A larger gate shortens the branch below it, which the tree builder balances against the ungated registers.
@@ -75,7 +78,72 @@ detailed_placement
 puts "cts: building the clock tree"
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -sink_clustering_enable -macro_clustering_size 8 -macro_clustering_max_diameter 60 -apply_ndr none
+    -sink_clustering_enable -sink_clustering_max_diameter 30 -macro_clustering_size 8 -macro_clustering_max_diameter 60 -apply_ndr none
+
+# Move leaf buffers to their registers, and split leaves that span the die
+# Behind a clock gate with a few registers the tree builder leaves one buffer beside the gate, up to 60 um from
+# its registers, and the leaf wire then gives up to 140 ps of slew at SS. Each such buffer moves to its
+# registers' median with its dummy loads, and registers still over 30 um away get a twin buffer of their own
+# on the same parent net, so their depth and latency stay as before.
+proc median {values} {
+    lindex [lsort -integer $values] [expr {[llength $values] / 2}]
+}
+set leaf_reach [expr {30 * $dbu_per_um}]
+set moved_buffers 0
+set split_buffers 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set sinks {}
+    set dummies {}
+    set register_leaf 1
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[$iterm isOutputSignal]} {
+            set driver $inst
+        } elseif {[string match clkload* [$inst getName]]} {
+            lappend dummies $inst
+        } elseif {[regexp {^(SDFH|DFF)} $master]} {
+            lappend sinks $iterm
+        } else {
+            set register_leaf 0
+        }
+    }
+    if {$driver eq "" || !$register_leaf || ![llength $sinks] || ![string match clkbuf_* [$driver getName]]} continue
+    set xs [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 0 }]
+    set ys [lmap iterm $sinks { lindex [[$iterm getInst] getLocation] 1 }]
+    set x [median $xs]
+    set y [median $ys]
+    lassign [$driver getLocation] driver_x driver_y
+    if {abs($driver_x - $x) + abs($driver_y - $y) >= 20 * $dbu_per_um} {
+        foreach inst [concat [list $driver] $dummies] {
+            $inst setLocation $x $y
+        }
+        incr moved_buffers
+    }
+    set far {}
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        if {abs($sink_x - $x) + abs($sink_y - $y) > $leaf_reach} { lappend far $iterm }
+    }
+    if {![llength $far]} continue
+    set twin [odb::dbInst_create $block [$driver getMaster] [$driver getName]_split]
+    $twin setLocation [median [lmap iterm $far { lindex [[$iterm getInst] getLocation] 0 }]] \
+        [median [lmap iterm $far { lindex [[$iterm getInst] getLocation] 1 }]]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block [$net getName]_split]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $far {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    incr split_buffers
+}
+puts "cts: $moved_buffers leaf buffers moved to their registers, $split_buffers leaves split"
+detailed_placement
 repair_clock_nets
 detailed_placement
 
