@@ -8,13 +8,16 @@ synth = "build/ogu/synth.v"
 odb = "build/ogu/final.odb"
 gds = "build/ogu/final.gds"
 
+# SRAM views without internal power, so that the locked macro figures stand alone (make sram-views)
 [[macro]]
 name = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+lib = "build/sram_views/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+lib = "build/sram_views/fakeregfile_128x64.lib"
 
 [[mode]]
 name = "func"
@@ -143,3 +146,45 @@ build = "openroad -no_init -exit tests/faults/move_pin.tcl"
 command = "openroad -no_init -exit scripts/check_floorplan.tcl"
 says = "FAIL chain_tracks"
 needs = ["build/ogu/4_place.odb", "build/ogu/2_floorplan.odb"]
+
+# The layout check fails on a damaged routed database
+[[fault]]
+name = "south_pin"
+build = "FAULT_DB=build/ogu/final.odb openroad -no_init -exit tests/faults/south_pin.tcl"
+command = "openroad -no_init -exit scripts/check_layout.tcl"
+says = "FAIL south_empty"
+needs = ["build/ogu/final.odb", "build/ogu/2_floorplan.odb"]
+
+[[fault]]
+name = "grown_die"
+build = "FAULT_DB=build/ogu/final.odb openroad -no_init -exit tests/faults/grow_die.tcl"
+command = "openroad -no_init -exit scripts/check_layout.tcl"
+says = "FAIL outline"
+needs = ["build/ogu/final.odb", "build/ogu/2_floorplan.odb"]
+
+[[fault]]
+name = "slvt_swap"
+build = "FAULT_DB=build/ogu/final.odb openroad -no_init -exit tests/faults/swap_slvt.tcl"
+command = "openroad -no_init -exit scripts/check_layout.tcl"
+says = "FAIL slvt_share"
+needs = ["build/ogu/final.odb", "build/ogu/2_floorplan.odb"]
+
+# The scan flush and the reset simulation fail on a broken chain and an unreset register
+[[fault]]
+name = "broken_scan_chain"
+build = "python3 -B tests/faults/break_chain.py 3 build/ogu/final.v"
+command = "python3 -B scripts/scan_flush.py"
+says = "FAIL scan_flush chain 3"
+needs = ["build/ogu/final.v", "build/ogu/reports/scan_chains.txt"]
+
+[[fault]]
+name = "unreset_phase"
+build = "python3 -B tests/faults/unreset_register.py phase rtl"
+command = "scripts/reset_four_state.sh"
+says = "FAIL reset_four_state u_sequencer.phase"
+
+[[fault]]
+name = "unreset_east_valid"
+build = "python3 -B tests/faults/unreset_register.py east_valid rtl"
+command = "scripts/reset_four_state.sh"
+says = "FAIL reset_four_state east_valid"
