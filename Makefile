@@ -179,5 +179,5 @@ cases:
 clean:
 	rm -rf $(BUILD)
 
-# Project checks
-include scripts/sim.mk scripts/checks.mk
+# Checks and views
+include scripts/sim.mk scripts/checks.mk flow/views.mk

@@ -188,3 +188,33 @@ name = "unreset_east_valid"
 build = "python3 -B tests/faults/unreset_register.py east_valid rtl"
 command = "scripts/reset_four_state.sh"
 says = "FAIL reset_four_state east_valid"
+
+# AXI4-Lite bits that the register map never uses
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_arprot*", "s_axi_awprot*",
+    "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]",
+    "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]",
+    "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "registers are word aligned and protection is ignored; no writable field lies above bit 15, so the upper data bytes and their strobes are never read"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rdata[19]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]",
+    "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "responses are OKAY or SLVERR only, so bit 0 stays 0; above bit 15 only the ID register reads a value, and its fixed code 0x4F47 has 0 at these bits"
+
+# The Liberty comparison and the abstract check fail on a shifted arc and a moved pin
+[[fault]]
+name = "shifted_liberty_arc"
+build = "sta -no_init -no_splash -exit tests/faults/shift_liberty_arc.tcl"
+command = "sta -no_init -no_splash -exit scripts/liberty_vs_extracted.tcl"
+says = "FAIL ss"
+needs = ["build/ogu/views/ogu_ss.lib", "build/ogu/views/ogu_tt.lib", "build/ogu/views/ogu_ff.lib", "build/ogu/views/ogu.v", "build/ogu/views/ogu.spef"]
+
+[[fault]]
+name = "moved_lef_pin"
+build = "openroad -no_init -exit tests/faults/move_lef_pin.tcl"
+command = "openroad -no_init -exit flow/views/check_lef.tcl"
+says = "FAIL east_data[5]"
+needs = ["build/ogu/final.odb", "build/ogu/views/ogu.lef"]
