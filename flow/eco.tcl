@@ -11,6 +11,8 @@ set_dont_use [get_lib_cells $resizer_dont_use]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu_per_um [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 
 # Extract, and read the result once for each corner
@@ -41,6 +43,40 @@ global_route -congestion_iterations 50
 # Repair setup, then hold at both corners
 puts "eco: repair"
 global_route -start_incremental
+
+# Buffer test_mode at its pin
+# The placer's port buffering skips an input under case analysis, and the pin fed logic directly.
+set port_net [[$block findBTerm test_mode] getNet]
+set pin_box [[$block findBTerm test_mode] getBBox]
+insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [$port_net getName]] \
+    -location [list [expr {[$pin_box xMin] / $dbu_per_um}] [expr {[$pin_box yMin] / $dbu_per_um - 1.0}]] \
+    -buffer_name test_mode_input_buffer
+puts "eco: test_mode buffered"
+
+# Upsize the drivers of clock leaves whose register pins see over 50 ps at SS
+# The routed leaves read slower than the tree's estimate, and up to 81 ps at TT on eight pins.
+set clock_drivers {}
+foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property $pin slew_max] <= 50} continue
+    set net [sta::sta_to_db_net [$pin net]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { dict set clock_drivers [[$iterm getInst] getName] [$iterm getInst] }
+    }
+}
+set upsized 0
+foreach {name inst} $clock_drivers {
+    set master [[$inst getMaster] getName]
+    set stronger {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+        ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+    if {[dict exists $stronger $master]} {
+        $inst swapMaster [$db findMaster [dict get $stronger $master]]
+        incr upsized
+    }
+}
+puts "eco: [dict size $clock_drivers] clock leaf drivers over 50 ps, $upsized upsized"
+
+# Repair slew and capacitance on the extracted layout
+repair_design
 repair_timing -setup -setup_margin 0 -skip_last_gasp
 repair_timing -hold -hold_margin 3
 
