@@ -2,12 +2,13 @@ Runs of the ogu macro
 =====================
 
 Each row is one flow run on the full-size design at ``LANES`` = 4, read from
-``build/ogu/reports/`` and the stage logs. Timing is setup at SS with ideal
-clocks, scan flops, clock gates, 5% OCV and 3% uncertainty, from placement
-parasitic estimates. Hold is not timed before the clock tree; r4's hold figure is the worse of SS
-and FF, with propagated clocks. Overflow is the
-global-route estimate after detailed placement. No run has been routed, so
-there is no DRC count yet.
+``build/ogu/reports/``, the stage logs and, for routed runs, the sign-off
+report. Timing is setup at SS with scan flops, clock gates, 5% OCV and 3%
+uncertainty; r1 to r3 use ideal clocks and placement estimates, r4
+propagated clocks on placement estimates, and r5 and r6 the extracted layout
+as sign-off times it. Hold is the worse of SS and FF, not timed before the
+clock tree. Overflow is from global routing. DRC counts the router's markers
+and sign-off's deck markers beyond the stock ones.
 
 ===  ============  ==================  =========  ========  =====  ========  =====  ====================
 Run  Commit        Stage reached       WNS (ps)   TNS (ps)  Hold   Overflow  DRC    Area (um2, util.)
@@ -16,6 +17,8 @@ r1   work tree     detailed placement  -2.9       -15.5     n/a    0         n/a
 r2   work tree     detailed placement  +3.1       0         n/a    0         n/a    15,479 (55%)
 r3   ``54b5658``   detailed placement  +3.1       0         n/a    0         n/a    15,479 (55%)
 r4   ``1d0205f``   clock tree          +10.0      0         +2.4   n/a       n/a    15,987 (57%)
+r5   ``d8cfbb4``   GDS, sign-off       +0.7       0         +2.1   0         0      15,868 (57.3%)
+r6   ``028466b``   GDS, sign-off       -33.4      -64.7     -35.5  0         0      15,872 (57.3%)
 ===  ============  ==================  =========  ========  =====  ========  =====  ====================
 
 Records:
@@ -25,4 +28,6 @@ Records:
    r1_first_placement
    r3_supply_checks
    r4_scan_and_clock_tree
+   r5_first_route
+   r6_eco_fixes
    size

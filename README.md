@@ -8,36 +8,46 @@ scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Placed ogu macro (run r3)](runs/ogu_placed.png)
+![Routed ogu macro (run r5)](runs/ogu_routed.png)
 
-The macro is placed, scan-stitched and clock-tree built, but not yet routed,
-and it is **not signed off**. Every
-figure below comes from commit `54b5658` or the runs named beside it.
+The macro is routed to GDS with its hand-off views, and it is **not signed
+off**. The first whole sign-off run (r5) met setup and hold at every corner
+with no router or DRC marker, and failed on slew at 125 pins, an unbuffered
+`test_mode` and eight clock pins over 60 ps at TT. The ECO of r6 cleared the
+last two and most of the slew, and its full reroute lost timing (setup -33.4 ps
+at SS, hold -35.5 ps at FF). Clock insertion and the port register spread are missed. Every figure
+below names the run that measured it (records in `runs/`).
+
+RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
+39,070 synthesis cells (44,954 placed standard cells in r5) and a die of
+243.0 x 121.5 um, which a starting utilisation of 54% gives. A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +3.1 ps, TNS 0, ideal clocks, placed | r3 (`runs/`) |
-| Control clock | 1,778 ps | met in the same run | r3 |
+| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +0.7 ps (r5); -33.4 ps, 8 endpoints (r6) | sign-off, extracted |
+| Hold at SS and FF | no negative slack | +10.7 and +2.1 ps (r5); -13.7 and -35.5 ps (r6) | sign-off, extracted |
+| Control clock | 1,778 ps | met in both runs | sign-off |
 | Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | `signoff run --only bench`, test=workload,seed=1 |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | `signoff run --only mutants,coverage` |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | same run |
-| Chain pass-through latency | 3 cycles, every beat | 3 cycles, checked on every beat of every bench run | bench |
-| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% | r3 |
-| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs on M4/M6, south empty | r3, `make check` |
-| Signal layers | M1 to M7 | M1 to M7 | r3, `make check` |
-| SLVT share | at most 35% | 0% (LVT 32.5%, RVT 67.5%) | r3 |
-| Size | about 50,000 placed cells | 45,698 standard cells (40,542 logic) at `LANES` = 4 | r3, `runs/size.rst` |
-| Clock insertion, skew, port registers | 350, 80, 25 ps | 344.8, 73.5, 22.5 ps at SS, placement estimates; 38 clock pins above 60 ps slew | r4 (`make cts`) |
-| Setup and hold after the tree | no negative slack | setup +10.0 ps SS; hold +17.0 ps SS, +2.4 ps FF | r4 |
-| Static IR drop | 1.2% in the block | not measured: not routed | |
-| Timing models, abutted pair | within 10 ps, pair closes | not built | |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | sign-off r5, and every CI run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off r5 |
+| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.3% routed | r5, `make check-layout` |
+| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r5, `make check-layout` |
+| Signal layers | M1 to M7 | M2 to M7 used | sign-off r5 |
+| SLVT share | at most 35% | 0% | r5, `make check-layout` |
+| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | r5 |
+| Clock insertion at SS | 350 ps | 288.3 to 367.0 ps (r5 285.1 to 375.0) | r6, `make clock-figures` |
+| Clock skew at SS | 80 ps | 78.6 ps, 55.3 ps at FF (r5 89.9 ps) | r6, `make clock-figures` |
+| West and east port registers | within 25 ps | 32.2 ps at SS, 28.2 ps at FF | r6, `make clock-figures` |
+| Clock-pin slew at TT | 60 ps | 62.8 ps on 5 of 7,092 pins (r5 80.9 ps on 8) | sign-off r6 |
+| Static IR drop | 1.2% in the block | 0.68% at 31.2 mW | sign-off r6 |
+| Timing models against the layout | within 10 ps | worst 0.71 ps at SS (setup, input hold, clock arrival; output hold not judged) | r6, `make liberty-vs-extracted` |
+| Scan flush | every chain | 8 chains, 7,088 flops pass | r5 and r6, `make scan-flush` |
+| Four-state reset | no control output unknown | pass | `make reset-four-state` on the frozen RTL |
 
-What is closed: the specification, the reference model, the RTL at full size,
-the testbench (twelve runs passing, mutants above their bars), the constraints
-in both modes, and the flow through detailed placement with its floorplan
-check, and first scan and clock-tree stages (run r4). What is open stands in
-`signoff/pending`: clock-pin slew, routing, the hand-off views, the `ogu_pair` level and every sign-off
-check that needs a routed database.
+Open items, each with its figure and cause, stand in `signoff/pending`. The
+`ogu_pair` level (`doc/pair.rst`) is built to GDS by `make pair-gds` from the
+macro's views.
 
 ## Tools
 
@@ -49,7 +59,10 @@ never copies or wraps.
 |---|---|
 | `signoff` | sign-off checks: bench, mutants, coverage, timing, layout, decks |
 | `yosys` with `read_slang` | synthesis |
-| `openroad` | floorplan, power grid, placement, repair |
+| `openroad` | floorplan, power grid, placement, clock tree, routing, ECO, views |
+| `sta` | Liberty comparison and flat timing of the pair |
+| `klayout` | GDS streaming with the platform's layer map |
+| `iverilog` (Icarus) | scan flush and four-state reset simulation |
 | `verilator` | bench runs (through `signoff`) |
 | `python3` | reference model and case generator |
 | ASAP7 platform of OpenROAD-flow-scripts | libraries, LEFs and SRAM views, read where they lie (`$FLOW_HOME/platforms/asap7`) |
@@ -69,7 +82,12 @@ run on the placed database. Other targets:
 | Target | Result |
 |---|---|
 | `make synth` | `build/ogu/synth.v` and `build/ogu/synth_stat.txt` |
-| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `groute`, `route`, `eco` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make finish`, `make gds` | `build/ogu/final.odb`, `final.def`, `final.v` and `final.gds` |
+| `make views` | abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and pin-order file in `build/ogu/views/` |
+| `make check-layout`, `clock-figures`, `scan-flush`, `reset-four-state`, `liberty-vs-extracted` | the project's own checks, in `build/checks/` |
+| `make pair-gds` | the `ogu_pair` level in `build/ogu_pair/` |
+| `make signoff` | both levels built, `signoff run` on each, every project check, and `build/signoff/summary.txt` |
 | `make check` | the floorplan and scan check on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make prior-table` | regenerates `rtl/ogu_prior_rom.sv` |
