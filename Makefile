@@ -10,11 +10,11 @@ BUILD := build/ogu
 HASH := $(BUILD)/hash
 LOGS := $(BUILD)/logs
 
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(filter-out rtl/ogu_pair.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/ogu_common.sdc constraints/ogu_func.sdc constraints/ogu_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl
 
-.PHONY: sram-views synth floorplan pdn place repair detail scan cts groute route eco finish gds final check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
+.PHONY: signoff sram-views synth floorplan pdn place repair detail scan cts groute route eco finish gds final check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -158,6 +158,11 @@ ci-function: sram-views
 ci-early: $(BUILD)/4_place.odb sram-views
 	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
 
+# Sign-off of both levels
+# The sign-off command and the project's own checks run one after another, each with its own output folder.
+signoff: gds views sram-views pair-gds
+	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh
+
 # SRAM views for sign-off, without internal power
 SRAM_VIEWS := build/sram_views/fakeram_256x128.lib build/sram_views/fakeregfile_128x64.lib
 sram-views: $(SRAM_VIEWS)
@@ -179,5 +184,5 @@ cases:
 clean:
 	rm -rf $(BUILD)
 
-# Checks and views
-include scripts/sim.mk scripts/checks.mk flow/views.mk
+# Checks, views and the pair level
+include scripts/sim.mk scripts/checks.mk flow/views.mk flow/pair.mk

@@ -10,10 +10,10 @@ foreach lib [concat $std_libs [macro_liberty_files]] {
     read_liberty -lib -overwrite $lib
 }
 
-# Read the RTL, package first
+# Read the RTL, package first, without the pair top
 set rtl_files [list rtl/ogu_pkg.sv]
 foreach file [lsort [glob rtl/*.sv]] {
-    if {$file ni $rtl_files} { lappend rtl_files $file }
+    if {$file ni $rtl_files && $file ne "rtl/ogu_pair.sv"} { lappend rtl_files $file }
 }
 puts "synth: reading [llength $rtl_files] RTL files"
 read_slang -D SYNTHESIS --top $design {*}$rtl_files

@@ -1,0 +1,20 @@
+# HORTENSIA-OGU pair functional mode
+
+# Core clock
+set core_period 889
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 26.67 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# Control clock
+set ctrl_period 1778
+create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
+set_clock_uncertainty -setup 53.34 [get_clocks ctrl_clk]
+set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
+
+# Shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# The reset synchronisers are only bypassed for test.
+set_case_analysis 0 [get_ports test_mode]
+
+source [file join [file dirname [info script]] ogu_pair_common.sdc]

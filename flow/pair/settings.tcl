@@ -1,0 +1,93 @@
+# Pair flow settings
+
+# Design and platform
+set design ogu_pair
+set build_dir build/ogu_pair
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads 2
+
+# Views of the hardened macro
+# OGU_VIEWS can point at other views of the same macro, for a start before its own hand-off exists.
+set ogu_views [expr {[info exists ::env(OGU_VIEWS)] ? $::env(OGU_VIEWS) : "build/ogu/views"}]
+
+# Libraries
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_flavours {L R SL}
+
+proc liberty_files {flavours corner} {
+    global lib_dir
+    set files {}
+    foreach flavour $flavours {
+        foreach group {AO INVBUF OA SIMPLE SEQ} {
+            lappend files {*}[glob $lib_dir/asap7sc7p5t_${group}_${flavour}VT_${corner}_nldm_*.lib*]
+        }
+    }
+    return $files
+}
+
+proc lef_files {} {
+    global platform_dir tech_lef vt_flavours ogu_views
+    set files [list $tech_lef]
+    foreach flavour $vt_flavours {
+        lappend files $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+    }
+    lappend files $ogu_views/ogu.lef
+    return $files
+}
+
+# Synthesis
+set cell_flavour L
+
+# Floorplan
+# The ogu outline is 243.0 x 121.5 um. A column on each side holds the chain port buffers, and the band
+# along the north holds the other port buffers, the clock buffers and the wires between the macros.
+set ogu_width 243.0
+set ogu_height 121.5
+set side_column 8.64
+set north_band 10.8
+set pin_access_strip 0.81
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Pins
+set north_pin_step 0.192
+
+# Clock buffers
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_leaf_buffer BUFx12f_ASAP7_75t_L
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m5_offset 1.2
+set m6_width 0.288
+set m6_pitch 2.7
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 6.4
+set m9_width 1.6
+set m9_pitch 6.4
+set m7_cut_pitch {0.34 0.08}
+set m8_cut_pitch 0.114
+
+# Placement and routing
+set min_routing_layer M2
+set max_routing_layer M7
+set clock_routing_layers M6-M7
+set place_density 0.5
+set max_wire_length 60
+# Margins for repair on global routes, which read a few picoseconds apart from the extracted layout
+set setup_margin 10
+set hold_margin 10
+set resizer_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFF* */SDF* */DHL* */DLL* */*_ASAP7_75t_SL}
+set fill_cells {}
+foreach flavour $vt_flavours {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$flavour
+    }
+}
