@@ -46,8 +46,10 @@ RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
 | Four-state reset | no control output unknown | pass | `make reset-four-state` on the frozen RTL |
 
 Open items, each with its figure and cause, stand in `signoff/pending`. The
-`ogu_pair` level (`doc/pair.rst`) is built to GDS by `make pair-gds` from the
-macro's views.
+`ogu_pair` level (`doc/pair.rst`) is built by `make pair-gds` from the macro's
+views. It routed on the views of an earlier macro database, and on the r6 views
+its detailed routing stops with no access point for the macros' `core_clk`
+pins. Its whole sign-off has not run.
 
 ## Tools
 
