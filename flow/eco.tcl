@@ -20,11 +20,51 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set reports $build_dir/reports
 
+# Rename nets that share a name with an instance, in the database and in the extraction read below
+# The clock stage names a new buffer and its output net alike. STA reads a SPEF node 'name:N' of such a net
+# as pin N of the instance, drops it (STA-1652), and times the net with part of its parasitics missing.
+proc rename_clashing_nets {spef_in spef_out} {
+    set block [ord::get_db_block]
+    set renamed [dict create]
+    foreach net [$block getNets] {
+        set name [$net getName]
+        if {[$block findInst $name] eq "NULL"} continue
+        $net rename ${name}_net
+        dict set renamed $name ${name}_net
+    }
+    set in [open $spef_in r]
+    set text [read $in]
+    close $in
+    # A name held by an instance and by a net has two map entries, and the net's is the one with a D_NET
+    set dnets [dict create]
+    foreach {- index} [regexp -all -inline {\n\*D_NET (\*[0-9]+) } $text] { dict set dnets $index 1 }
+    set start [string first "\n*NAME_MAP\n" $text]
+    set end [string first "\n\n" $text [expr {$start + 1}]]
+    if {$start < 0 || $end < 0} { error "eco: no name map in $spef_in" }
+    set lines {}
+    set mapped 0
+    foreach line [split [string range $text [expr {$start + 11}] [expr {$end - 1}]] "\n"] {
+        if {[scan $line {%s %s} index name] == 2 && [dict exists $renamed $name] && [dict exists $dnets $index]} {
+            set line "$index [dict get $renamed $name]"
+            incr mapped
+        }
+        lappend lines $line
+    }
+    set out [open $spef_out w]
+    puts -nonewline $out [string range $text 0 [expr {$start + 10}]]
+    puts -nonewline $out [join $lines "\n"]
+    puts -nonewline $out [string range $text $end end]
+    close $out
+    puts "eco: [dict size $renamed] nets renamed apart from instances, $mapped of them in the extraction"
+    if {$mapped != [dict size $renamed]} { error "eco: [dict size $renamed] nets renamed, $mapped found in $spef_in" }
+}
+rename_clashing_nets $build_dir/$eco_spef_input.spef $build_dir/${eco_name}_input.spef
+
 # Read the routing stage's extraction once for each corner
 # This session extracts nothing before it routes, because extraction drops the router's patches from the
 # database, and every kept wire then breaks the minimum area rule again.
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/$eco_spef_input.spef
+    read_spef -corner $corner $build_dir/${eco_name}_input.spef
 }
 report_corner_slack $reports/${eco_name}_slack_before.txt $eco_name
 
@@ -51,31 +91,18 @@ foreach pin [sta::all_registers -clock_pins] {
 }
 if {[dict size $clock_drivers]} { lappend misses "[dict size $clock_drivers] clock leaves over 50 ps at SS" }
 
-# Judge the clock figures on the extraction, with margins under the limits of 350, 80 and 25 ps
+# Report the clock figures on the extraction, and leave the tree as routed
+# r7's rounds each moved the tree once, judged on timing before the change had an extraction; skew then
+# widened from 87.5 to 113.7 ps. The rounds now repair timing and slew only.
 set west_registers [lmap name [clock_adjust::port_registers [lmap port [get_ports west_*] { get_name $port }] forward] { string cat $name /CLK }]
 set east_registers [lmap name [clock_adjust::port_registers [lmap port [get_ports east_*] { get_name $port }] backward] { string cat $name /CLK }]
-set port_registers [concat $west_registers $east_registers]
 set clock_report $reports/${eco_name}_clock.txt
 file delete $clock_report
 clock_adjust::report $clock_report core_clk $west_registers $east_registers
-set latency [clock_adjust::latencies core_clk]
-lassign [clock_adjust::span $latency [dict keys $latency]] earliest latest
-lassign [clock_adjust::span $latency $port_registers] port_low port_high
-set clock_fix ""
-if {$latest > 344.0} {
-    set clock_fix trim
-} elseif {$port_high - $port_low > 21.0} {
-    set clock_fix ports
-} elseif {$latest - $earliest > 76.0} {
-    set clock_fix early
-}
-if {$clock_fix ne ""} {
-    lappend misses [format "clock %.1f to %.1f ps, port registers %.1f to %.1f ps at SS" $earliest $latest $port_low $port_high]
-}
 if {![llength $misses]} {
     puts "eco: nothing misses on the extracted layout, so the routed block stands"
     write_stage $build_dir/$eco_output.odb
-    file copy -force $build_dir/$eco_spef_input.spef $build_dir/$eco_name.spef
+    file copy -force $build_dir/${eco_name}_input.spef $build_dir/$eco_name.spef
     file copy -force $reports/${eco_name}_slack_before.txt $reports/${eco_name}_slack.txt
     exit 0
 }
@@ -111,30 +138,62 @@ foreach {name inst} $clock_drivers {
 }
 puts "eco: [dict size $clock_drivers] clock leaf drivers over 50 ps, $upsized upsized"
 
-# Move the clock once on the extraction, by the one change that the worst figure calls for
-# Each change is judged on the timing before it, since the nets it touches have no extraction until the next
-# run; the result stands in the new extraction at the end.
-# Where the change called for finds no branch to act on, the next in the order is tried.
-set clock_changes {trim ports early}
-set clock_changed 0
-if {$clock_fix ne ""} {
-    foreach change [lrange $clock_changes [lsearch $clock_changes $clock_fix] end] {
-        switch $change {
-            trim { set clock_changed [clock_adjust::trim core_clk 40.0 20.0] }
-            ports { set clock_changed [clock_adjust::balance_ports core_clk $port_registers 14.0 25.0] }
-            early { set clock_changed [clock_adjust::pad_early core_clk 60.0 30.0] }
+# Upsize the drivers of nets over the slew limit, one size a pass, judged on the extraction
+# repair_design finds no estimate on a routed block and falls back to wire load models (EST-0027), which
+# hid r7's 21 slew misses. With the routed parasitics set as the source, repair stops on the global routes
+# instead (RSZ-0074, also after a fresh global route). A driver's new size changes only pin loads, which
+# the extraction's wires still time.
+proc upsize_slew_drivers {passes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set upsized 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        tee -variable report -quiet {report_check_types -max_slew -violators}
+        set drivers [dict create]
+        foreach line [split $report "\n"] {
+            if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+            set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} { dict set drivers [[$iterm getInst] getName] [$iterm getInst] }
+            }
         }
-        if {$clock_changed} {
-            puts "eco: clock change '$change' made"
-            break
+        if {![dict size $drivers]} break
+        set changed 0
+        dict for {name inst} $drivers {
+            set master [$inst getMaster]
+            regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour
+            set next ""
+            set current [lindex [get_lib_cells */[$master getName]] 0]
+            if {![regexp {^([A-Z0-9]+)x} [$master getName] -> base]} continue
+            foreach cell [get_lib_cells */${base}x*_ASAP7_75t_$flavour] {
+                if {![sta::equiv_cells $current $cell]} continue
+                set candidate [$db findMaster [get_name $cell]]
+                if {$candidate eq "NULL" || ![string match *_ASAP7_75t_$flavour [$candidate getName]]} continue
+                if {[string match *xp* [$candidate getName]] || [string match *x1p* [$candidate getName]]} continue
+                if {[$candidate getWidth] <= [$master getWidth]} continue
+                if {$next eq "" || [$candidate getWidth] < [$next getWidth]} { set next $candidate }
+            }
+            if {$next eq ""} {
+                puts "eco: slew pass $pass, $name [$master getName] has no larger size"
+                continue
+            }
+            $inst swapMaster $next
+            incr changed
+            incr upsized
         }
+        puts "eco: slew pass $pass, [dict size $drivers] drivers over the limit, $changed upsized"
+        if {!$changed} break
     }
+    puts "eco: [sta::max_slew_violation_count] slew limits left after $upsized upsizes"
 }
 
-# Repair slew and capacitance, then setup, then hold at both corners
+# Repair slew, then setup, then hold at both corners
+# After repair_design, the repairs time the block on wire load models (EST-0027) rather than on the
+# extraction, as in r7, whose setup then passed sign-off; the new extraction at the end judges the result.
+upsize_slew_drivers 4
 repair_design
-repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 3
+repair_timing -setup -setup_margin 3 -skip_last_gasp
+repair_timing -hold -hold_margin 5
 
 # Legalise only new and resized cells
 # Unchanged cells are locked, so that their wires stay valid.

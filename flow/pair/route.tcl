@@ -52,6 +52,46 @@ foreach corner {slow fast} {
     puts [format "route: %s setup %.1f ps, hold %.1f ps" $corner \
         [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
 }
+
+# Pad hold at the macros' inputs where repair leaves a miss
+# repair_timing stops short at scan_in[5] and scan_in[6] into u_west (RSZ-0064): the macro's model asks over
+# 300 ps of hold there at SS, and the pair's budget lets the input change 150 ps after the clock. A chain of
+# buffers ahead of each such macro pin takes the rest, about 25 ps a buffer at SS, pass by pass on the global
+# routes, until hold at the pin meets the margin at both corners. Setup at those pins has over 250 ps.
+set pad_cell BUFx2_ASAP7_75t_R
+set padded 0
+for {set pass 1} {$pass <= 10} {incr pass} {
+    set short {}
+    foreach macro {u_west u_east} {
+        foreach iterm [[$block findInst $macro] getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [get_pins $macro/[[$iterm getMTerm] getName]]
+            set slack [get_property $pin slack_min]
+            if {$slack < $hold_margin} { lappend short $pin $slack }
+        }
+    }
+    if {![llength $short]} break
+    global_route -start_incremental
+    foreach {pin slack} $short {
+        set count [expr {min(4, int(ceil(($hold_margin - $slack) / 25.0)))}]
+        puts [format "route: pass %d, hold %.1f ps at %s, %d buffers" $pass $slack [get_full_name $pin] $count]
+        for {set i 0} {$i < $count} {incr i} {
+            incr padded
+            insert_buffer -buffer_cell $pad_cell -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+                -buffer_name hold_pad_$padded -net_name hold_pad_net_$padded
+        }
+    }
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+if {[llength $short]} { puts "route: hold still misses at [llength [lmap {pin slack} $short { set pin }]] macro pins after padding" }
+puts "route: $padded hold buffers ahead of macro pins"
+foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    puts [format "route: %s setup %.1f ps, hold %.1f ps after padding" $corner \
+        [sta::time_sta_ui [sta::worst_slack_scene $scene max]] [sta::time_sta_ui [sta::worst_slack_scene $scene min]]]
+}
 check_supply_pins route
 
 # Route in detail
