@@ -120,33 +120,19 @@ foreach inst [$block getInsts] {
     dict set before_nets [$inst getName] $names
 }
 
-# Repair on the extraction, with the global routes kept for every untouched net
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
-global_route -start_incremental
-
-# Upsize the drivers of clock leaves whose register pins see over 50 ps at SS
-# Sign-off's limit is 60 ps at TT, which is about 75 ps at SS.
-set stronger {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
-    ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
-set upsized 0
-foreach {name inst} $clock_drivers {
-    set master [[$inst getMaster] getName]
-    if {[dict exists $stronger $master]} {
-        $inst swapMaster [$db findMaster [dict get $stronger $master]]
-        incr upsized
-    }
-}
-puts "eco: [dict size $clock_drivers] clock leaf drivers over 50 ps, $upsized upsized"
-
 # Upsize the drivers of nets over the slew limit, one size a pass, judged on the extraction
 # repair_design finds no estimate on a routed block and falls back to wire load models (EST-0027), which
 # hid r7's 21 slew misses. With the routed parasitics set as the source, repair stops on the global routes
 # instead (RSZ-0074, also after a fresh global route). A driver's new size changes only pin loads, which
 # the extraction's wires still time.
+# The sizes are chosen here, before incremental global routing starts, and set back until the repairs are
+# done: a driver whose pin moves under incremental routing stops repair_timing (RSZ-0074, seen on the
+# first try of this round).
 proc upsize_slew_drivers {passes} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set upsized 0
+    set sizes [dict create]
     for {set pass 1} {$pass <= $passes} {incr pass} {
         tee -variable report -quiet {report_check_types -max_slew -violators}
         set drivers [dict create]
@@ -177,7 +163,9 @@ proc upsize_slew_drivers {passes} {
                 puts "eco: slew pass $pass, $name [$master getName] has no larger size"
                 continue
             }
+            if {![dict exists $sizes $name]} { dict set sizes $name [list $inst [$master getName] ""] }
             $inst swapMaster $next
+            dict set sizes $name [lreplace [dict get $sizes $name] 2 2 [$next getName]]
             incr changed
             incr upsized
         }
@@ -185,15 +173,55 @@ proc upsize_slew_drivers {passes} {
         if {!$changed} break
     }
     puts "eco: [sta::max_slew_violation_count] slew limits left after $upsized upsizes"
+    # Set every upsized driver back for now
+    dict for {name entry} $sizes {
+        lassign $entry inst original
+        $inst swapMaster [$db findMaster $original]
+    }
+    return $sizes
 }
+
+# Put the chosen sizes on the drivers that the repairs left as they were
+proc apply_slew_sizes {sizes} {
+    set block [ord::get_db_block]
+    set db [ord::get_db]
+    set applied 0
+    dict for {name entry} $sizes {
+        lassign $entry - original chosen
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || [[$inst getMaster] getName] ne $original} continue
+        $inst swapMaster [$db findMaster $chosen]
+        incr applied
+    }
+    puts "eco: [dict size $sizes] slew drivers chosen, $applied of them upsized after the repairs"
+}
+set slew_sizes [upsize_slew_drivers 4]
+
+# Repair on the extraction, with the global routes kept for every untouched net
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+global_route -start_incremental
+
+# Upsize the drivers of clock leaves whose register pins see over 50 ps at SS
+# Sign-off's limit is 60 ps at TT, which is about 75 ps at SS.
+set stronger {BUFx4_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+    ICGx1_ASAP7_75t_R ICGx3_ASAP7_75t_R ICGx2_ASAP7_75t_R ICGx3_ASAP7_75t_R}
+set upsized 0
+foreach {name inst} $clock_drivers {
+    set master [[$inst getMaster] getName]
+    if {[dict exists $stronger $master]} {
+        $inst swapMaster [$db findMaster [dict get $stronger $master]]
+        incr upsized
+    }
+}
+puts "eco: [dict size $clock_drivers] clock leaf drivers over 50 ps, $upsized upsized"
 
 # Repair slew, then setup, then hold at both corners
 # After repair_design, the repairs time the block on wire load models (EST-0027) rather than on the
 # extraction, as in r7, whose setup then passed sign-off; the new extraction at the end judges the result.
-upsize_slew_drivers 4
 repair_design
 repair_timing -setup -setup_margin 3 -skip_last_gasp
 repair_timing -hold -hold_margin 5
+apply_slew_sizes $slew_sizes
 
 # Legalise only new and resized cells
 # Unchanged cells are locked, so that their wires stay valid.
