@@ -143,6 +143,16 @@ abutted link between the macros has no budget of its own: it is the output
 path of ``u_west`` plus the input path of ``u_east`` within 862 ps, which the
 views time directly.
 
+The macro's model asks over 300 ps of hold at SS at some scan inputs, where a
+scan chain starts on a flop late in the macro's tree, while ``scan_in`` may
+change 150 ps after the pair's clock pin. The stock hold repair stops short
+there (RSZ-0064: -146.5 ps at ``u_west/scan_in[5]`` on r7's views), so the
+route stage then pads each macro input that still misses hold with a chain of
+``BUFx2`` cells, about 25 ps each at SS, pass by pass on the global routes,
+until it meets the 10 ps margin at both corners. On r7's views two pins took
+13 buffers and reached +12.3 ps at SS and +11.5 ps at FF on global routes, with
+over 250 ps of setup left at those pins.
+
 Building and checking
 ---------------------
 

@@ -415,8 +415,9 @@ timing repair:
    stay under the latest port register.
 
 Each step is rerouted and timed again before the next. The ECO stage measures
-the same figures on the extraction and makes one such change where a figure
-comes within a few picoseconds of its limit.
+the same figures on the extraction and leaves the tree as routed: in r7 its
+rounds each made one such change, judged before the change had an extraction,
+and skew widened from 87.5 to 113.7 ps.
 
 Timing budgets
 --------------

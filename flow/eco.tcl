@@ -263,6 +263,14 @@ dict for {name names} $before_nets {
     }
 }
 puts "eco: $removed cells removed"
+if {![llength $changed] && !$removed} {
+    # Nothing changed, so the routing and its extraction stand
+    puts "eco: the repairs changed no cell, so the routed block stands"
+    write_stage $build_dir/$eco_output.odb
+    file copy -force $build_dir/${eco_name}_input.spef $build_dir/$eco_name.spef
+    file copy -force $reports/${eco_name}_slack_before.txt $reports/${eco_name}_slack.txt
+    exit 0
+}
 set wires 0
 dict for {name net} $nets {
     set wire [$net getWire]
