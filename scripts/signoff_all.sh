@@ -23,14 +23,14 @@ step() {
 }
 
 # Run the macro's sign-off, then the pair's, which reads the macro's report
-# The project's own checks run beside them, one after another, at two threads each.
+# The project's own checks run beside them, one after another, at two threads each. The pair's flat timing
+# waits for both runs: started beside them, it found the pair's netlist and extraction missing.
 checks() {
     step scan_flush make -s scan-flush
     step reset_four_state make -s reset-four-state
     step check_layout make -s check-layout
     step clock_figures make -s clock-figures
     step liberty_vs_extracted make -s liberty-vs-extracted
-    step pair_flat_timing make -s pair-flat-timing
     [ $failed -eq 0 ]
 }
 checks > $out/checks.log 2>&1 &
@@ -38,6 +38,9 @@ checks_pid=$!
 step ogu signoff run signoff/ogu.toml --out $out/ogu -j $cores ${SIGNOFF_ARGS:-}
 step ogu_pair signoff run signoff/ogu_pair.toml --out $out/ogu_pair -j $cores ${SIGNOFF_ARGS:-}
 wait $checks_pid || failed=1
+
+# Flat timing of the pair reads both sign-off runs' netlists and extractions, so it runs last
+step pair_flat_timing make -s pair-flat-timing
 
 echo "signoff_all: summary in $summary"
 cat $summary
