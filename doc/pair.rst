@@ -146,12 +146,13 @@ views time directly.
 The macro's model asks over 300 ps of hold at SS at some scan inputs, where a
 scan chain starts on a flop late in the macro's tree, while ``scan_in`` may
 change 150 ps after the pair's clock pin. The stock hold repair stops short
-there (RSZ-0064: -146.5 ps at ``u_west/scan_in[5]`` on r7's views), so the
+there (RSZ-0064: -127.2 ps at ``u_west/scan_in[5]`` on r8's views), so the
 route stage then pads each macro input that still misses hold with a chain of
 ``BUFx2`` cells, about 25 ps each at SS, pass by pass on the global routes,
-until it meets the 10 ps margin at both corners. On r7's views two pins took
-13 buffers and reached +12.3 ps at SS and +11.5 ps at FF on global routes, with
-over 250 ps of setup left at those pins.
+until it meets the 10 ps margin at both corners. On r8's views two pins took
+12 buffers and reached +12.9 ps at SS and +11.5 ps at FF on global routes;
+sign-off then read +2.5 ps of hold at FF, and setup at those pins had over
+250 ps to spare before the padding.
 
 Building and checking
 ---------------------

@@ -6,7 +6,7 @@ Each row is one flow run on the full-size design at ``LANES`` = 4, read from
 report. Timing is setup at SS with scan flops, clock gates, 5% OCV and 3%
 uncertainty; r1 to r3 use ideal clocks and placement estimates, r4
 propagated clocks on placement estimates, and r5 and r6 the extracted layout
-as sign-off times it (r7 too). Hold is the worse of SS and FF, not timed before the
+as sign-off times it (r7 and r8 too). r8 is rebuilt from a clean checkout. Hold is the worse of SS and FF, not timed before the
 clock tree. Overflow is from global routing. DRC counts the router's markers
 and sign-off's deck markers beyond the stock ones.
 
@@ -20,6 +20,7 @@ r4   ``1d0205f``   clock tree          +10.0      0         +2.4   n/a       n/a
 r5   ``d8cfbb4``   GDS, sign-off       +0.7       0         +2.1   0         0      15,868 (57.3%)
 r6   ``028466b``   GDS, sign-off       -33.4      -64.7     -35.5  0         0      15,872 (57.3%)
 r7   ``d4da313``   GDS, sign-off       +2.6       0         -3.8   0         0      16,089 (58%)
+r8   ``850c912``   GDS, sign-off PASS  +3.3       0         +5.1   0         0      16,069 (57%)
 ===  ============  ==================  =========  ========  =====  ========  =====  ====================
 
 Records:
@@ -32,4 +33,5 @@ Records:
    r5_first_route
    r6_eco_fixes
    r7_clock_stage_and_incremental_eco
+   r8_clean_rebuild_and_signoff
    size

@@ -8,18 +8,17 @@ scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Routed ogu macro (run r7)](runs/ogu_routed.png)
+![Routed ogu macro (run r8)](runs/ogu_routed.png)
 
-The macro is routed to GDS with its hand-off views, and it is **not signed
-off**. The first whole sign-off run (r5) met setup and hold at every corner
-with no router or DRC marker, and failed on slew at 125 pins, an unbuffered
-`test_mode` and eight clock pins over 60 ps at TT. r6's full reroute lost
-timing. r7 adds a clock stage on global routes, two repair rounds there and an
-incremental ECO in two rounds. Its sign-off passes 26 groups, setup at SS
-(+2.6 ps) and clock pin slew at TT (59.7 ps), and leaves open hold at FF
-(-3.8 ps on 8 endpoints), slew on 21 pins at SS and one port register 47.4 ps
-from the mean at SS; clock insertion, skew and the port register spread at SS
-are missed. Every figure below names the run that measured it (records in `runs/`).
+The macro is routed to GDS with its hand-off views and **signed off**: run r8,
+`make signoff` from a clean checkout, gives `SIGNOFF PASS ogu` with setup
++3.3 ps at SS, hold +5.1 ps at FF, no slew or DRC marker, clock pin slew
+59.7 ps at TT and 0.69% IR drop (records in `runs/`). The project's own clock
+targets at SS are not met: insertion reaches 360.7 ps (limit 350), skew is
+87.9 ps (limit 80) and the west and east port registers are 34.8 ps apart
+(limit 25); at FF all three pass. The `ogu_pair` level signs off in the same
+run (`SIGNOFF PASS ogu_pair`). Every figure below names the run that measured
+it.
 
 RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
 39,070 synthesis cells (44,954 placed standard cells in r5) and a die of
@@ -28,34 +27,35 @@ RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +2.6 ps (r7); +0.7 ps (r5); -33.4 ps (r6) | sign-off, extracted |
-| Hold at SS and FF | no negative slack | -3.8 ps at FF on 8 endpoints (r7); +2.1 ps (r5); -35.5 ps (r6) | sign-off, extracted |
-| Control clock | 1,778 ps | met in both runs | sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +3.3 ps (r8); +2.6 ps (r7) | sign-off, extracted |
+| Hold at SS and FF | no negative slack | +5.1 ps at FF, +7.7 ps at SS (r8); -3.8 ps at FF (r7) | sign-off, extracted |
+| Control clock | 1,778 ps | met | sign-off r8 |
 | Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | `signoff run --only bench`, test=workload,seed=1 |
 | Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | sign-off r5, and every CI run |
 | Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off r5 |
-| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 58% routed | r7, `make check-layout` |
-| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r7, `make check-layout` |
+| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 56.9% at the end | r8, `make check-layout` |
+| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r8, `make check-layout` |
 | Signal layers | M1 to M7 | M2 to M7 used | sign-off r5 |
-| SLVT share | at most 35% | 0% of 45,937 cells | r7, `make check-layout` |
-| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | r7, sign-off |
-| Clock insertion at SS | 350 ps | 262.4 to 376.1 ps (r6 288.3 to 367.0) | r7, `make clock-figures` |
-| Clock skew at SS | 80 ps | 113.7 ps, 78.5 ps at FF (r6 78.6 ps) | r7, `make clock-figures` |
-| West and east port registers | within 25 ps | 35.1 ps at SS, 15.0 ps at FF (r6 32.2 ps) | r7, `make clock-figures` |
-| Clock-pin slew at TT | 60 ps | 59.7 ps (r6 62.8 ps on 5 pins) | sign-off r7 |
-| Static IR drop | 1.2% in the block | 0.65% at 31.2 mW | sign-off r7 |
-| Timing models against the layout | within 10 ps | worst 0.67 ps at SS (setup, input hold, clock arrival; output hold not judged) | r7, `make liberty-vs-extracted` |
-| Scan flush | every chain | 8 chains, 7,088 flops pass | r5 to r7, `make scan-flush` |
+| SLVT share | at most 35% | 0% of 45,644 cells | r8, `make check-layout` |
+| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | r8, sign-off |
+| Clock insertion at SS | 350 ps | 272.8 to 360.7 ps; 164.4 to 234.1 ps at FF (r7 262.4 to 376.1) | r8, `make clock-figures` |
+| Clock skew at SS | 80 ps | 87.9 ps, 69.7 ps at FF (r7 113.7 ps) | r8, `make clock-figures` |
+| West and east port registers | within 25 ps | 34.8 ps at SS, 14.9 ps at FF (r7 35.1 ps) | r8, `make clock-figures` |
+| Clock-pin slew at TT | 60 ps | 59.7 ps | sign-off r8 |
+| Static IR drop | 1.2% in the block | 0.69% on VDD, 0.63% on VSS, at 31.3 mW | sign-off r8 |
+| Timing models against the layout | within 10 ps | worst 0.67 ps at SS (setup, input hold, clock arrival; output hold not judged) | r8, `make liberty-vs-extracted` |
+| Scan flush | every chain | 8 chains, 7,088 flops pass | r5 to r8, `make scan-flush` |
 | Four-state reset | no control output unknown | pass | `make reset-four-state` on the frozen RTL |
 
 Open items, each with its figure and cause, stand in `signoff/pending`. The
 `ogu_pair` level (`doc/pair.rst`) is built by `make pair-gds` from the macro's
-views. Its whole sign-off on the r7 views passes 26 groups, among them DRC,
-LVS, IR drop and setup (+36.2 ps), and fails hold at two scan inputs of
-`u_west` (-153.0 ps at SS) and levels, which waits for the macro to pass. Flat
-timing of the pair (`make pair-flat-timing`, SS and FF) gives the abutted link
-+361.1 ps of setup and +193.9 ps of hold at SS, and fails hold at the same scan
-inputs (-183.3 ps at SS).
+views. Its whole sign-off on the r8 views passes, among others, DRC, LVS, IR
+drop (0.76% on VDD, limit 0.8%), setup (+44.5 ps) and hold (+2.5 ps), and
+levels. Flat timing of the pair (`make pair-flat-timing`, SS and FF) gives the
+abutted link +358.9 ps of setup and +192.1 ps of hold at SS, and fails hold by
+up to 34.4 ps at SS and 9.2 ps at FF at registers fed from the pair's own
+inputs. There the flat netlist asks more hold than the macro's model, on which
+the pair's sign-off passes.
 
 ## Tools
 
