@@ -13,6 +13,7 @@ LOGS := $(BUILD)/logs
 RTL := $(filter-out rtl/ogu_pair.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/ogu_common.sdc constraints/ogu_func.sdc constraints/ogu_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl
+CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 
 .PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
 
@@ -63,7 +64,7 @@ $(HASH)/detail: $(BUILD)/5_repair.odb flow/detail.tcl $(COMMON) $(SDC) FORCE
 $(HASH)/scan: $(BUILD)/6_detail.odb flow/scan.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/cts: $(BUILD)/7_scan.odb flow/cts.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/cts: $(BUILD)/7_scan.odb $(CTS_SCRIPTS) $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/clock: $(BUILD)/8_cts.odb flow/clock.tcl flow/clock_adjust.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
