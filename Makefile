@@ -14,6 +14,7 @@ RTL := $(filter-out rtl/ogu_pair.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/ogu_common.sdc constraints/ogu_func.sdc constraints/ogu_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
+CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
 .PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
 
@@ -67,22 +68,22 @@ $(HASH)/scan: $(BUILD)/6_detail.odb flow/scan.tcl $(COMMON) $(SDC) FORCE
 $(HASH)/cts: $(BUILD)/7_scan.odb $(CTS_SCRIPTS) $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/clock: $(BUILD)/8_cts.odb flow/clock.tcl flow/clock_adjust.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/clock: $(BUILD)/8_cts.odb flow/clock.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/groute: $(BUILD)/8_clock.odb flow/groute.tcl flow/clock_adjust.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/groute: $(BUILD)/8_clock.odb flow/groute.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/route: $(BUILD)/9_groute.odb flow/droute.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/eco: $(BUILD)/10_route.odb flow/eco.tcl flow/eco.sh flow/clock_adjust.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/eco: $(BUILD)/10_route.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/eco2: $(BUILD)/10_eco.odb flow/eco.tcl flow/eco.sh flow/clock_adjust.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/eco2: $(BUILD)/10_eco.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/eco3: $(BUILD)/10_eco2.odb flow/eco.tcl flow/eco.sh flow/clock_adjust.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/eco3: $(BUILD)/10_eco2.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/finish: $(BUILD)/10_eco3.odb flow/finish.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
