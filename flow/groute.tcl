@@ -3,6 +3,8 @@
 source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_adjust.tcl
+
+# Open the balanced tree
 read_corner_libraries
 read_db $build_dir/8_clock.odb
 set ::clock_tree_built 1
@@ -15,6 +17,8 @@ set dbu_per_um [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 set clock_report $reports/groute_clock.txt
 file delete $clock_report
+
+# Find the port registers
 set west_registers [lmap name [clock_adjust::port_registers [lmap port [get_ports west_*] { get_name $port }] forward] { string cat $name /CLK }]
 set east_registers [lmap name [clock_adjust::port_registers [lmap port [get_ports east_*] { get_name $port }] backward] { string cat $name /CLK }]
 
@@ -23,7 +27,7 @@ set east_registers [lmap name [clock_adjust::port_registers [lmap port [get_port
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_routing_layer
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
-# Route
+# Route and time
 puts "groute: global routing"
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
@@ -31,7 +35,7 @@ estimate_parasitics -global_routing
 report_corner_slack $reports/groute_slack_before.txt groute
 clock_adjust::report $clock_report core_clk $west_registers $east_registers
 
-# Repair on the routed estimates, in two rounds
+# Repair in two rounds
 # The first round's buffers and moves reroute their nets, which moved hold by up to 28 ps on SRAM address
 # pins in r6; the second round repairs on those routes with margins for extraction: 15% on slew and
 # capacitance, because r5's extraction read 125 pins over the slew limit that global routing had passed.
@@ -63,7 +67,7 @@ if {[catch { repair_round 2 15 $setup_margin 8 } message]} {
     estimate_parasitics -global_routing
 }
 
-# Balance the clock again on the routes that detailed routing will follow
+# Balance the clock again
 # A new global route moves the clock wires that the clock stage balanced, and r8 read the latest sinks 22 ps
 # later here than on the clock stage's routes. The same rounds as in the clock stage run on these routes, after
 # the repairs, because a repair command after these edits stops with EST-0104.
