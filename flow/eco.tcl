@@ -4,7 +4,9 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_adjust.tcl
 read_corner_libraries
-# One round reads the routed block and its extraction; a further round reads the previous round's
+
+# Open the round's input
+# The first round reads the routed block and its extraction, and each further round reads the previous round's.
 set eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "eco"}]
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "10_route"}]
 set eco_spef_input [expr {[info exists ::env(ECO_SPEF)] ? $::env(ECO_SPEF) : "10_route"}]
@@ -19,14 +21,14 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-$max_
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-# Keep the repairs to masters that the block already uses
+# Limit repairs to used masters
 # Every changed cell then has a pin access pattern that the routed block has already used.
 set used_masters [dict create]
 foreach inst [$block getInsts] { dict set used_masters [[$inst getMaster] getName] 1 }
 set_dont_use [lmap cell [get_lib_cells */*] { if {[dict exists $used_masters [get_name $cell]]} continue; set cell }]
 set reports $build_dir/reports
 
-# Rename nets that share a name with an instance, in the database and in the extraction read below
+# Rename nets named like instances
 # The clock stage names a new buffer and its output net alike. STA reads a SPEF node 'name:N' of such a net
 # as pin N of the instance, drops it (STA-1652), and times the net with part of its parasitics missing.
 proc rename_clashing_nets {spef_in spef_out} {
@@ -41,7 +43,7 @@ proc rename_clashing_nets {spef_in spef_out} {
     set in [open $spef_in r]
     set text [read $in]
     close $in
-    # A name held by an instance and by a net has two map entries, and the net's is the one with a D_NET
+    # A name held by an instance and by a net has two map entries, and the net's is the one with a D_NET.
     set dnets [dict create]
     foreach {- index} [regexp -all -inline {\n\*D_NET (\*[0-9]+) } $text] { dict set dnets $index 1 }
     set start [string first "\n*NAME_MAP\n" $text]
@@ -66,7 +68,7 @@ proc rename_clashing_nets {spef_in spef_out} {
 }
 rename_clashing_nets $build_dir/$eco_spef_input.spef $build_dir/${eco_name}_input.spef
 
-# Read the routing stage's extraction once for each corner
+# Read the extraction per corner
 # This session extracts nothing before it routes, because extraction drops the router's patches from the
 # database, and every kept wire then breaks the minimum area rule again.
 foreach corner {slow fast} {
@@ -74,7 +76,7 @@ foreach corner {slow fast} {
 }
 report_corner_slack $reports/${eco_name}_slack_before.txt $eco_name
 
-# Judge the routed block, and leave it as it is when nothing misses
+# Judge the routed block
 set misses {}
 foreach corner {slow fast} {
     set scene [sta::find_scene $corner]
@@ -118,6 +120,8 @@ set port_span [clock_adjust::span [clock_adjust::latencies core_clk] $port_regis
 set port_spread [expr {[lindex $port_span 1] - [lindex $port_span 0]}]
 set balance_ports [expr {!$last_round && $port_spread > 20.0}]
 if {$balance_ports} { lappend misses [format "port registers %.1f ps apart" $port_spread] }
+
+# Keep the block when nothing misses
 if {![llength $misses]} {
     puts "eco: nothing misses on the extracted layout, so the routed block stands"
     write_stage $build_dir/$eco_output.odb
@@ -139,7 +143,7 @@ foreach inst [$block getInsts] {
     dict set before_nets [$inst getName] $names
 }
 
-# Upsize the drivers of nets over the slew limit, one size a pass, judged on the extraction
+# Choose larger slew drivers
 # repair_design finds no estimate on a routed block and falls back to wire load models (EST-0027), which
 # hid r7's 21 slew misses. With the routed parasitics set as the source, repair stops on the global routes
 # instead (RSZ-0074, also after a fresh global route). A driver's new size changes only pin loads, which
@@ -201,7 +205,7 @@ proc upsize_slew_drivers {passes} {
     return $sizes
 }
 
-# Put the chosen sizes on the drivers that the repairs left as they were
+# Apply the chosen sizes
 proc apply_slew_sizes {sizes} {
     set block [ord::get_db_block]
     set db [ord::get_db]
@@ -215,18 +219,20 @@ proc apply_slew_sizes {sizes} {
     }
     puts "eco: [dict size $sizes] slew drivers chosen, $applied of them upsized"
 }
+
+# Choose the slew sizes
 set slew_sizes [upsize_slew_drivers 4]
 
-# Repair on the extraction, with the global routes kept for every untouched net
+# Start incremental global routing
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 global_route -start_incremental
 
-# Put the chosen slew sizes on, and route their nets again
+# Apply and route the slew sizes
 apply_slew_sizes $slew_sizes
 global_route -end_incremental
 global_route -start_incremental
 
-# Upsize the drivers of clock leaves whose register pins see over 50 ps at SS
+# Upsize clock leaves over 50 ps
 # Sign-off's limit is 60 ps at TT, which is about 75 ps at SS.
 set stronger {}
 foreach {weaker next} {BUFx4 BUFx12f BUFx8 BUFx12f ICGx1 ICGx3 ICGx2 ICGx3} {
@@ -247,7 +253,7 @@ if {$balance_ports} {
     clock_adjust::balance_ports core_clk $port_registers 14.0 25.0
 }
 
-# Repair slew, then setup, then hold at both corners
+# Repair slew, setup and hold
 # After repair_design, the repairs time the block on wire load models (EST-0027) rather than on the
 # extraction, as in r7, whose setup then passed sign-off; the new extraction at the end judges the result.
 repair_design
@@ -281,7 +287,7 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 check_supply_pins eco
 
-# Route again only the nets of new, resized and removed cells
+# Collect the nets to reroute
 set nets [dict create]
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
@@ -302,14 +308,17 @@ dict for {name names} $before_nets {
     }
 }
 puts "eco: $removed cells removed"
+
+# Keep the block when nothing changed
 if {![llength $changed] && !$removed} {
-    # Nothing changed, so the routing and its extraction stand
     puts "eco: the repairs changed no cell, so the routed block stands"
     write_stage $build_dir/$eco_output.odb
     file copy -force $build_dir/${eco_name}_input.spef $build_dir/$eco_name.spef
     file copy -force $reports/${eco_name}_slack_before.txt $reports/${eco_name}_slack.txt
     exit 0
 }
+
+# Remove the old wires and reroute
 set wires 0
 dict for {name net} $nets {
     set wire [$net getWire]
@@ -321,7 +330,7 @@ dict for {name net} $nets {
 puts "eco: [dict size $nets] nets to route again, $wires of them routed before"
 global_route -end_incremental -congestion_report_file $reports/congestion_$eco_name.rpt
 
-# Clear the nets of the flops where an earlier session of this round stopped
+# Clear the nets of earlier stops
 # detailed_route can stop with DRT-1231 at a scan pin of an unchanged flop whose net the round has changed
 # (runs r10 and r11). A second detailed_route in the same session then left 314 shorts in r11, so flow/eco.sh
 # starts the round again in a new session, which routes every net of each flop named so far from scratch.
@@ -343,7 +352,8 @@ if {[file exists $clear_path]} {
     puts "eco: $cleared nets of earlier stops cleared"
 }
 
-# Route, and name the flop where routing stops for the next session
+# Route in detail
+# A stop at a pin without an access point names its flop for the next session.
 set route_log $reports/${eco_name}_route.log
 if {[catch { tee -file $route_log [list detailed_route -output_drc $reports/${eco_name}_drc.rpt -verbose 1] } message]} {
     set input [open $route_log]
