@@ -12,7 +12,7 @@ proc read_libraries {} {
     }
 }
 
-# Read the functional constraints, and stop on any name that matches nothing
+# Read the functional constraints
 proc read_constraints {} {
     tee -variable messages [list read_sdc constraints/ogu_func.sdc]
     foreach line [split $messages "\n"] {
@@ -31,7 +31,7 @@ proc open_stage {odb} {
     source $platform_dir/setRC.tcl
 }
 
-# Connect the supply pins of cells added since the grid, and stop on any left open
+# Connect new supply pins
 proc check_supply_pins {stage} {
     global_connect
     set unconnected 0
@@ -52,7 +52,7 @@ proc write_stage {odb} {
     puts "[file rootname [file tail $odb]]: wrote $odb"
 }
 
-# Share of standard cells in each threshold flavour, tap cells left out
+# Count cells by flavour
 proc vt_shares {} {
     global vt_flavours
     set counts [dict create]

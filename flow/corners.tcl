@@ -1,6 +1,6 @@
 # Slow and fast corners
 
-# Read both corners for the stages after the clock tree
+# Read both corners
 # The SRAM views are typical only, so both corners read the same ones.
 proc read_corner_libraries {} {
     global vt_flavours
@@ -14,7 +14,7 @@ proc read_corner_libraries {} {
     }
 }
 
-# Write worst slack and total negative slack at each corner
+# Write slack per corner
 proc report_corner_slack {path stage} {
     set report [open $path w]
     puts $report [format "%-6s %10s %10s %10s %10s" corner setup_wns setup_tns hold_wns hold_tns]

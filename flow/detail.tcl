@@ -77,7 +77,8 @@ check_supply_pins detail
 
 write_stage $build_dir/6_detail.odb
 
-# Estimate congestion by global routing, after the checkpoint so that it keeps no guides
+# Estimate congestion
+# Global routing runs after the checkpoint, so that the database keeps no guides.
 puts "detail: global route for the congestion estimate"
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 tee -file $reports/congestion.txt [list global_route -allow_congestion -verbose -congestion_report_file $reports/congestion.rpt]

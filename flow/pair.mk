@@ -1,6 +1,7 @@
 # HORTENSIA-OGU pair flow
 
-# The pair reads the macro from its hand-off package alone, and writes to its own build folder.
+# Build folder and macro views
+# The pair reads the macro from its hand-off package alone.
 PAIR_BUILD := build/ogu_pair
 PAIR_HASH := $(PAIR_BUILD)/hash
 PAIR_LOGS := $(PAIR_BUILD)/logs

@@ -31,7 +31,8 @@ add_pdn_stripe -grid sram -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
-# Scatter bank grid, with an M7 pair over each bank for its higher current density
+# Scatter bank grid
+# Each bank gets an M7 pair of its own for its higher current density.
 define_pdn_grid -name bank -macro -cells fakeregfile_128x64 -voltage_domains CORE \
     -halo [list $macro_halo $macro_halo $macro_halo $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid bank -layer M5 -width $m5_width -spacing 0.072 -pitch 2.16 -offset 1.0

@@ -4,14 +4,15 @@ source flow/common.tcl
 open_stage $build_dir/3_pdn.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
-# Stop on any endpoint that the functional constraints leave unconstrained
+# Check for unconstrained endpoints
 # Hold scan_en as the mode does for this check, because its own paths have no clock.
 # Asynchronous inputs have no input delay by design, so that check is left out.
 set_case_analysis 0 [get_ports scan_en]
 tee -variable findings [list check_setup -verbose -unconstrained_endpoints -no_output_delay -no_clock \
     -multiple_clock -loops -generated_clocks]
 
-# Count an endpoint timed by a set_max_delay alone as constrained, as sign-off does
+# Accept max-delay endpoints
+# An endpoint timed by a set_max_delay alone counts as constrained, as in sign-off.
 set open {}
 set bounded 0
 set section ""
@@ -38,7 +39,7 @@ if {[llength $open]} {
 }
 puts "place: check_setup is clean"
 
-# Keep the resizer off cells without a scan twin and off the fastest flavour
+# Restrict the resizer
 set_dont_use [get_lib_cells $resizer_dont_use]
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 
@@ -48,7 +49,7 @@ global_placement -timing_driven -routability_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
-# Buffer the ports and repair slew, capacitance and fanout
+# Buffer ports and repair
 puts "place: buffering ports and repairing the design"
 buffer_ports -inputs -outputs
 set_max_fanout $max_fanout [current_design]

@@ -6,7 +6,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
-# Trace a clock net back through clock gates and buffers to its port
+# Trace a clock to its port
 proc clock_source {net} {
     while {$net ne "NULL"} {
         set bterms [$net getBTerms]
@@ -204,7 +204,7 @@ foreach entry $chains {
 }
 close $report
 
-# Walk every chain from its port and check length, clock and ends
+# Check every chain
 proc next_flop {net} {
     foreach iterm [$net getITerms] {
         if {[[$iterm getMTerm] getName] eq "SI"} { return [$iterm getInst] }

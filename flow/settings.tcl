@@ -4,7 +4,7 @@
 set design ogu
 set build_dir build/ogu
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-# Experiments may run at another count; every recorded run uses eight threads.
+# Recorded runs use the default of eight threads, so that their results compare.
 set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
 
 # Libraries

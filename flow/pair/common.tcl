@@ -13,7 +13,7 @@ proc read_libraries {} {
     read_liberty $ogu_views/ogu_ss.lib
 }
 
-# Read the functional constraints, and stop on any name that matches nothing
+# Read the functional constraints
 proc read_constraints {} {
     tee -variable messages [list read_sdc constraints/ogu_pair_func.sdc]
     foreach line [split $messages "\n"] {
@@ -29,7 +29,7 @@ proc open_stage {odb} {
     source $platform_dir/setRC.tcl
 }
 
-# Connect the supply pins of cells added since the grid, and stop on any left open
+# Connect new supply pins
 proc check_supply_pins {stage} {
     global_connect
     set unconnected 0
