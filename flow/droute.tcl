@@ -2,6 +2,8 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+
+# Open the global routes
 read_corner_libraries
 read_db $build_dir/9_groute.odb
 set ::clock_tree_built 1

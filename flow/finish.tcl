@@ -2,6 +2,8 @@
 
 source flow/common.tcl
 source flow/corners.tcl
+
+# Open the last ECO round
 read_corner_libraries
 read_db $build_dir/10_eco3.odb
 set ::clock_tree_built 1
@@ -28,7 +30,8 @@ foreach net [[ord::get_db_block] getNets] {
 }
 puts "finish: $renamed nets renamed apart from instances"
 
-# Write the database and the DEF before extraction, which drops the router's patches
+# Write the final files
+# They are written before extraction, which drops the router's patches.
 write_db $build_dir/final.odb
 write_def $build_dir/final.def
 write_verilog -remove_cells $fillers $build_dir/final.v
