@@ -32,22 +32,23 @@ pair-final: $(PAIR_BUILD)/final.odb
 pair-gds: $(PAIR_BUILD)/final.gds
 
 # Stage inputs by content
+# Every stage that times the pair reads the macro's models, so a new model redoes its repair.
 $(PAIR_HASH)/synth: rtl/ogu_pair.sv flow/pair/synth.tcl flow/pair/settings.tcl $(OGU_VIEWS)/ogu_ss.lib FORCE | $(PAIR_PACKAGE)
 	$(stamp)
 
 $(PAIR_HASH)/floorplan: $(PAIR_BUILD)/synth.v flow/pair/floorplan.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_VIEWS) FORCE
 	$(stamp)
 
-$(PAIR_HASH)/pdn: $(PAIR_BUILD)/2_floorplan.odb flow/pair/pdn.tcl $(PAIR_COMMON) $(PAIR_SDC) FORCE
+$(PAIR_HASH)/pdn: $(PAIR_BUILD)/2_floorplan.odb flow/pair/pdn.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_VIEWS) FORCE
 	$(stamp)
 
-$(PAIR_HASH)/place: $(PAIR_BUILD)/3_pdn.odb flow/pair/place.tcl $(PAIR_COMMON) $(PAIR_SDC) FORCE
+$(PAIR_HASH)/place: $(PAIR_BUILD)/3_pdn.odb flow/pair/place.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_VIEWS) FORCE
 	$(stamp)
 
-$(PAIR_HASH)/route: $(PAIR_BUILD)/4_place.odb flow/pair/route.tcl $(PAIR_COMMON) $(PAIR_SDC) FORCE
+$(PAIR_HASH)/route: $(PAIR_BUILD)/4_place.odb flow/pair/route.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_VIEWS) FORCE
 	$(stamp)
 
-$(PAIR_HASH)/final: $(PAIR_BUILD)/5_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_SDC) FORCE
+$(PAIR_HASH)/final: $(PAIR_BUILD)/5_route.odb flow/pair/final.tcl $(PAIR_COMMON) $(PAIR_SDC) $(PAIR_VIEWS) FORCE
 	$(stamp)
 
 $(PAIR_HASH)/gds: $(PAIR_BUILD)/final.def $(OGU_GDS) $(OGU_VIEWS)/ogu.lef FORCE
