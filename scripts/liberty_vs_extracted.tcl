@@ -17,8 +17,10 @@ set limit_ps 10.0
 # Both sides read the views' constraints with budgets counted from the clock ports, because a model has no
 # registers to refer them to. The netlist is timed as sign-off times it, with OCV on the macro's cells and nets
 # and the SRAM derate. The model is timed as the next level times it, with the same OCV on the model's arcs,
-# its late view for setup and its early view for hold.
-proc time_side {side corner} {
+# its late view for setup and its early view for hold. The fast drive takes the wire load off the inputs, so
+# that their driver gives a fast edge as the pair's input buffers do, and gives the clocks a 12 ps edge as the
+# pair's tree does, which judges the models' slew tables away from the functional slews and the ideal edge.
+proc time_side {side corner drive} {
     global views_dir netlist spef out_dir threads
     sta::set_thread_count $threads
     suppress_msg 1212
@@ -40,11 +42,16 @@ proc time_side {side corner} {
     read_sdc constraints/ogu_views.sdc
     set_propagated_clock [all_clocks]
     if {$side eq "extracted"} { read_spef $spef }
+    set suffix [expr {$drive eq "fast" ? "_fast" : ""}]
+    if {$drive eq "fast"} {
+        set_load 0 [all_inputs]
+        set_input_transition 12 [get_ports {core_clk ctrl_clk}]
+    }
 
     # Find the ports with a clocked budget from the constraints as read
-    write_sdc -no_timestamp $out_dir/${corner}_$side.sdc
+    write_sdc -no_timestamp $out_dir/${corner}_$side$suffix.sdc
     set budgeted {}
-    set input [open $out_dir/${corner}_$side.sdc]
+    set input [open $out_dir/${corner}_$side$suffix.sdc]
     foreach line [split [read $input] "\n"] {
         if {[regexp {^set_(input|output)_delay .*\[get_ports \{(\S+)\}\]$} $line -> direction port]} {
             dict set budgeted $port $direction
@@ -54,11 +61,11 @@ proc time_side {side corner} {
 
     # Write the worst setup and hold slack through each budgeted port
     # A port that the netlist leaves unconnected has no timing, as in the model.
-    set table [open $out_dir/${corner}_$side.txt w]
+    set table [open $out_dir/${corner}_$side$suffix.txt w]
     foreach port [lsort [dict keys $budgeted]] {
         set connected [llength [get_pins -quiet -of_objects [get_nets -quiet $port]]]
         foreach {check property} {setup slack_max hold slack_min} {
-            set check [dict get $budgeted $port]_$check
+            set check [dict get $budgeted $port]_$check$suffix
             set slack [get_property [get_ports $port] $property]
             if {$connected && [string is double -strict $slack] && abs($slack) < 1e20} {
                 puts $table [format "%-22s %-12s %.2f" $port $check $slack]
@@ -72,7 +79,7 @@ proc time_side {side corner} {
     # The model states them as its clock tree paths, without derates, and the netlist gives them at the register
     # and SRAM clock pins, timed without derates to match.
     unset_timing_derate
-    foreach clock {core_clk ctrl_clk} {
+    foreach clock [expr {$drive eq "fast" ? {} : {core_clk ctrl_clk}}] {
         if {$side eq "liberty"} {
             set arrivals [clock_tree_paths $model $clock]
         } else {
@@ -88,7 +95,7 @@ proc time_side {side corner} {
         puts $table [format "%-22s %-12s %.2f" $clock latency_max [lindex $arrivals 1]]
     }
     close $table
-    puts "liberty_vs_extracted: $corner $side wrote [dict size $budgeted] ports"
+    puts "liberty_vs_extracted: $corner $side $drive drive wrote [dict size $budgeted] ports"
 }
 
 # Read a clock pin's rising clock tree paths from a model
@@ -121,7 +128,7 @@ proc read_table {path} {
 }
 
 if {[info exists ::env(LVE_SIDE)]} {
-    time_side $::env(LVE_SIDE) $::env(LVE_CORNER)
+    time_side $::env(LVE_SIDE) $::env(LVE_CORNER) $::env(LVE_DRIVE)
     exit 0
 }
 
@@ -160,16 +167,19 @@ puts $wrapper "endmodule"
 close $wrapper
 puts "liberty_vs_extracted: wrapper with [llength $names] ports"
 
-# Time both sides of every corner, each in its own session, two at a time
+# Time both sides of every corner at both drives, each in its own session, four at a time
 set script [info script]
 set failed_corners {}
 set report [open $out_dir/report.txt w]
 foreach corner $corners {
     set sessions {}
-    foreach side {liberty extracted} {
-        set log $out_dir/${corner}_$side.log
-        file delete $out_dir/${corner}_$side.txt
-        lappend sessions $side [open "|env LVE_SIDE=$side LVE_CORNER=$corner sta -no_init -no_splash -exit $script >& $log" w]
+    foreach drive {functional fast} {
+        set suffix [expr {$drive eq "fast" ? "_fast" : ""}]
+        foreach side {liberty extracted} {
+            set log $out_dir/${corner}_$side$suffix.log
+            file delete $out_dir/${corner}_$side$suffix.txt
+            lappend sessions "$side $drive" [open "|env LVE_SIDE=$side LVE_CORNER=$corner LVE_DRIVE=$drive sta -no_init -no_splash -exit $script >& $log" w]
+        }
     }
     set broken {}
     foreach {side channel} $sessions {
@@ -183,8 +193,8 @@ foreach corner $corners {
     }
 
     # Compare the two tables
-    set model [read_table $out_dir/${corner}_liberty.txt]
-    set flat [read_table $out_dir/${corner}_extracted.txt]
+    set model [dict merge [read_table $out_dir/${corner}_liberty.txt] [read_table $out_dir/${corner}_liberty_fast.txt]]
+    set flat [dict merge [read_table $out_dir/${corner}_extracted.txt] [read_table $out_dir/${corner}_extracted_fast.txt]]
     set rows {}
     set compared 0
     set worst 0.0

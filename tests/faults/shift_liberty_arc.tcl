@@ -14,13 +14,16 @@ if {$start < 0 || $end < 0} { error "fault: $pin not found in $path" }
 set body [string range $text $start [expr {$end - 1}]]
 set shifted 0
 foreach table {cell_rise cell_fall} {
-    set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{\s*index_1\("[^"]*"\);\s*values\("([^"]*)"\)}]
+    set pattern [string map [list TABLE $table] {TABLE\([^)]*\) \{\s*index_1\("[^"]*"\);\s*(?:index_2\("[^"]*"\);\s*)?values\(([^)]*)\)}]
     if {![regexp -indices $pattern $body -> values]} {
         error "fault: no $table table on $pin"
     }
     lassign $values first last
-    set numbers [split [string range $body $first $last] ,]
-    set moved [join [lmap number $numbers { format %.5f [expr {$number + $shift_ps}] }] ,]
+    set rows [regexp -all -inline {"[^"]*"} [string range $body $first $last]]
+    set moved [join [lmap row $rows {
+        set numbers [split [string trim $row {"}] ,]
+        string cat {"} [join [lmap number $numbers { format %.5f [expr {$number + $shift_ps}] }] ,] {"}
+    }] {, }]
     set body [string replace $body $first $last $moved]
     incr shifted
 }

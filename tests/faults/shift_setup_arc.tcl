@@ -22,12 +22,15 @@ if {$last < 0 || $last > $end} { set last $end }
 set arc [string range $text $first [expr {$last - 1}]]
 
 # Ask 50 ps more setup, rise and fall
-set tables [regexp -all -inline -indices {_constraint\([^)]*\) \{\s*values\("([^"]*)"\)} $arc]
+set tables [regexp -all -inline -indices {_constraint\([^)]*\) \{\s*(?:index_1\("[^"]*"\);\s*)?(?:index_2\("[^"]*"\);\s*)?values\(([^)]*)\)} $arc]
 if {![llength $tables]} { error "fault: no constraint table in the setup arc of $pin" }
 for {set index [expr {[llength $tables] - 1}]} {$index > 0} {incr index -2} {
     lassign [lindex $tables $index] from to
-    set numbers [split [string range $arc $from $to] ,]
-    set moved [join [lmap number $numbers { format %.5f [expr {$number + $shift_ps}] }] ,]
+    set rows [regexp -all -inline {"[^"]*"} [string range $arc $from $to]]
+    set moved [join [lmap row $rows {
+        set numbers [split [string trim $row {"}] ,]
+        string cat {"} [join [lmap number $numbers { format %.5f [expr {$number + $shift_ps}] }] ,] {"}
+    }] {, }]
     set arc [string replace $arc $from $to $moved]
 }
 set text [string replace $text $first [expr {$last - 1}] $arc]
