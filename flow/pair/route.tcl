@@ -54,10 +54,9 @@ foreach corner {slow fast} {
 }
 
 # Pad hold at the macros' inputs where repair leaves a miss
-# repair_timing stops short at scan_in[5] and scan_in[6] into u_west (RSZ-0064): the macro's model asks over
-# 300 ps of hold there at SS, and the pair's budget lets the input change 150 ps after the clock. A chain of
-# buffers ahead of each such macro pin takes the rest, about 25 ps a buffer at SS, pass by pass on the global
-# routes, until hold at the pin meets the margin at both corners. Setup at those pins has over 250 ps.
+# repair_timing can stop short of the margin at a macro pin (RSZ-0064). A chain of buffers ahead of each such
+# pin takes the rest, about 25 ps a buffer at SS, pass by pass on the global routes, until hold at the pin
+# meets the margin at both corners.
 set pad_cell BUFx2_ASAP7_75t_R
 set padded 0
 for {set pass 1} {$pass <= 10} {incr pass} {

@@ -81,9 +81,11 @@ set max_routing_layer M7
 set clock_routing_layers M6-M7
 set place_density 0.5
 set max_wire_length 60
-# Margins for repair on global routes, which read a few picoseconds apart from the extracted layout
+# Margins for repair on global routes
+# The global routes read hold at the macro inputs about 10 ps better than the extracted layout does (10.1 ps
+# on the global routes against 0.6 ps extracted, at SS), so hold is repaired to 20 ps.
 set setup_margin 10
-set hold_margin 10
+set hold_margin 20
 set resizer_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFF* */SDF* */DHL* */DLL* */*_ASAP7_75t_SL}
 set fill_cells {}
 foreach flavour $vt_flavours {
