@@ -3,12 +3,12 @@ Design review
 
 The plan in :doc:`plan` was reviewed three times against the requirements by
 working concrete cases through it. R1 to R11 come from the first review and S1
-to S4 from the second, and each of them failed the plan as it then stood and
+to S4 from the second. Each of them failed the plan as it then stood and
 changed it. C1 to C10 come from the review of the clock tree and ``scan_en``
 changes (SLVT tree, clock gates at their registers, the balance after the
-global-route repair and in the ECO, the ``scan_en`` tree). Some of those found
-the plan silent on a point that the flow or the constraints already handle,
-and the fix column then says where. Bench runs are named by their ``+test``
+global-route repair and in the ECO, the ``scan_en`` tree). Where one of these
+found the plan silent on a point that the flow or the constraints already
+handle, the fix column says where. Bench runs are named by their ``+test``
 plusarg, as listed in :doc:`verification`.
 
 .. list-table::
@@ -34,10 +34,10 @@ plusarg, as listed in :doc:`verification`.
        the word being written
    * - R2
      - The scatter banks start with random contents, and a core reset in
-       predict leaves about 2,000 particles' mass in them. The next frame adds
-       onto it and a cell can wrap the 16-bit accumulator.
+       predict leaves the mass of about 2,000 particles in them. The next
+       frame adds onto it and a cell can wrap the 16-bit accumulator.
      - high
-     - The sequencer sweeps all 128 words of the four banks after every core
+     - The sequencer sweeps all 128 words of the four banks after each core
        reset and on tile clear. A frame start waits for the sweep.
      - ``test=core_reset`` (reset in predict, then a full frame)
    * - R3
@@ -56,19 +56,20 @@ plusarg, as listed in :doc:`verification`.
        reset then never reaches its registers, and the stale particle is later
        written over a particle of the new tile.
      - high
-     - ``ogu_clock_gate`` ORs the domain's synchronised reset into its enable.
-       The minimum reset length gives every gated register at least two edges.
+     - ``ogu_clock_gate`` ORs the synchronised reset of the domain into its
+       enable. The minimum reset length gives each gated register at least two
+       edges.
      - ``test=core_reset`` (reset while lanes are stalled)
    * - R5
-     - Every particle exits and no slot beats arrive. The queue fills while up
+     - All particles exit and no slot beats arrive. The queue fills while up
        to eight exits are still in the registers between lanes and egress.
      - medium
-     - Lanes stall at a threshold that leaves room for every exit in flight,
+     - Lanes stall at a threshold that leaves room for all exits in flight,
        ``LANES * EXITS_IN_FLIGHT`` entries.
      - ``test=exit_flood``
    * - R6
-     - Losers keep their request, so four lanes on four banks get about 2.6
-       grants a cycle. Fixed priority then needs 1,890 to 1,950 predict
+     - Because losers keep their request, four lanes on four banks get about
+       2.6 grants a cycle. Fixed priority then needs 1,890 to 1,950 predict
        cycles and misses 2,400. At three lanes the margin is 21 to 77 cycles.
      - medium
      - Round-robin grants per bank, about 1,630 predict cycles at worst.
@@ -76,7 +77,7 @@ plusarg, as listed in :doc:`verification`.
      - ``test=workload`` seed 1 (``tile_cycles`` against the goal)
    * - R7
      - With noise owned by the lanes, one tile at four and at two lanes gives
-       the same slot different noise, so masses, records and exits differ.
+       the same slot different noise, and masses, records and exits differ.
      - medium
      - One LFSR for each particle SRAM, stepped once a slot in slot order,
        with four seed registers. The model has no lane count.
@@ -88,16 +89,16 @@ plusarg, as listed in :doc:`verification`.
        3,150 cycles and the tile at least 3,665.
      - medium
      - The fallback is dropped. Arbiters and bank address registers are placed
-       within about 30 um of every lane's request register, for about 800 ps
-       of 862 at RVT.
+       within about 30 um of the request register of each lane, for about
+       800 ps of 862 at RVT.
      - signoff timing, func/SS (request and grant path), and ``test=workload``
    * - R9
      - At RVT and SS the bank loop takes about 720 ps, not 500. Fusion in one
        stage takes about 1,040 ps at RVT and 870 ps at LVT, which fits only in
        SLVT.
      - medium
-     - Adder and forward beside each regfile's pins. Fusion in two stages, so
-       neither path depends on SLVT.
+     - Adder and forward beside the pins of each regfile. Fusion in two
+       stages, and neither path depends on SLVT.
      - signoff timing, func/SS, and the SLVT share script
    * - R10
      - The fake SRAM views state about 3.2 mW for a 256x128 and 6.2 mW for a
@@ -114,7 +115,7 @@ plusarg, as listed in :doc:`verification`.
        on different leaves put skew into the bank loop.
      - medium
      - SRAM clock pins are sinks of the register tree with their load counted.
-       Each regfile's two clocks come from one buffer.
+       The two clocks of each regfile come from one buffer.
      - signoff timing (clock slew), and the clock insertion and skew script
    * - S1
      - With both domains in reset, toggle handshakes that load from each other
@@ -131,7 +132,7 @@ plusarg, as listed in :doc:`verification`.
        set at the frame start.
      - ``test=workload`` seed 2 (apply during frame 0's predict)
    * - S3
-     - Nothing marked an empty slot, so stale particles of an earlier tile and
+     - Nothing marked an empty slot, and stale particles of an earlier tile and
        exited particles came back.
      - high
      - The loaded count ``N`` is cleared by tile clear and core reset. An
@@ -140,17 +141,18 @@ plusarg, as listed in :doc:`verification`.
        noise state.
      - ``test=reload``, and ``test=exit_flood`` (unload after the frame)
    * - S4
-     - The IR check of the pair's M8 and M9 grid would run without the current
-       of the two macros, because an extracted timing model states no power.
+     - The IR check of the M8 and M9 grid of the pair would run without the
+       current of the two macros, because an extracted timing model states no
+       power.
      - medium
-     - The pair's sign-off configuration sets ``power.macro_mw`` for ``ogu``
-       to the block's workload power, SRAM figures included, and the pair's
-       power is held to at least twice that.
+     - The sign-off configuration of the pair sets ``power.macro_mw`` for
+       ``ogu`` to the workload power of the block, SRAM figures included, and
+       the power of the pair is held to at least twice that.
      - signoff power and ir checks on ``ogu_pair``, which are not built yet
    * - C1
-     - The east output budget of 373 ps seems to hold the east register's
-       clock insertion: 274.6 ps x 1.05 at SS leaves 85 ps for clock-to-output,
-       and at the 350 ps limit only 5.5 ps.
+     - The east output budget of 373 ps seems to hold the clock insertion of
+       the east register. At SS, 274.6 ps x 1.05 leaves 85 ps for
+       clock-to-output, and at the 350 ps limit only 5.5 ps.
      - medium
      - No change to the design. Every port budget counts from the mean clock
        arrival at the registers (``at_mean_arrival`` in the constraints), so
@@ -162,8 +164,9 @@ plusarg, as listed in :doc:`verification`.
      - medium
      - The block times hold at ``west_*`` against a least input delay of 0 ps,
        the harder bound. The pair takes the least input delay from the
-       macro's earliest clock-to-output at FF with OCV (200 ps against
-       226 ps in run r10), and the pair's flat timing times the link itself.
+       earliest clock-to-output of the macro at FF with OCV (200 ps against
+       226 ps in run r10), and the flat timing of the pair times the link
+       itself.
      - ``make pair-flat-timing`` (link hold at SS and FF) in run r11
    * - C3
      - The balance that follows the global-route repair adds and removes tree
@@ -175,49 +178,51 @@ plusarg, as listed in :doc:`verification`.
        +4.9 ps.
      - ECO reports and sign-off in runs r10 and r11
    * - C4
-     - The bank loop's forwarding registers sit on ordinary leaves while the
-       regfile clocks share one buffer, so their skew lands on the loop's hold
-       and setup. The direction of the SRAM derate at FF is not stated.
+     - The forwarding registers of the bank loop sit on ordinary leaves while
+       the regfile clocks share one buffer, and their skew lands on the hold
+       and setup of the loop. The direction of the SRAM derate at FF is not
+       stated.
      - medium
-     - Each regfile's one clock gate drives one buffer for both of its clock
-       pins. The loop registers are timed against those pins like any other
-       path, and hold repair pads them where needed. The plan now gives the
-       derate as 0.90 early and 1.10 late at every corner.
+     - The one clock gate of each regfile drives one buffer for both of its
+       clock pins. The loop registers are timed against those pins like any
+       other path, and hold repair pads them where needed. The plan now gives the
+       derate as 0.90 early and 1.10 late at all corners.
      - sign-off setup at SS and hold at SS and FF, run r11
    * - C5
      - A clock gate moved to its registers gets a longer enable wire and an
        earlier clock, and the enable paths have no budget.
      - medium
-     - The enables are timed as the gate's setup check from the first timing
-       after the tree, and repaired there. The clock stage of run r10 read
+     - The enables are timed as the setup check of the gate from the first
+       timing after the tree, and repaired there. The clock stage of run r10 read
        -84.3 ps of setup against -90.5 ps in run r8 without the move.
      - clock stage reports of runs r8 and r10, sign-off in run r11
    * - C6
      - No step repairs scan shift hold across leaves up to 60 ps apart.
      - medium
-     - The flow leaves ``scan_en`` free, so every repair sees the shift paths
+     - The flow leaves ``scan_en`` free, and each repair sees the shift paths
        with the functional ones, and sign-off times the shift mode at SS and
        FF.
      - sign-off hold in the shift mode, run r11
    * - C7
-     - The ECO's port balance also delays a leaf's other sinks, and a balance
-       in the last round has no later round to judge it.
+     - The port balance in the ECO also delays the other sinks of a leaf, and a
+       balance in the last round has no later round to judge it.
      - low
-     - Each delay buffer goes only where the leaf's latest sink stays under
-       the clock's latest. Only the first two ECO rounds may balance, and the
-       third repairs timing on the second's extraction without touching the
-       tree (run r11: hold -3.5 ps at FF after the second round, +5.0 ps
-       after the third). Sign-off and ``make clock-figures`` judge the last
-       extraction.
+     - A delay buffer goes only where the latest sink of the leaf stays under
+       the latest sink of the clock. Only the first two ECO rounds may
+       balance, and the third repairs timing on the extraction of the second
+       without touching the tree (in run r11, hold at FF was -3.5 ps after the
+       second round and +5.0 ps after the third). Sign-off and
+       ``make clock-figures`` judge the last extraction.
      - ``make clock-figures`` and sign-off on the final layout, run r11
    * - C8
      - The plan says that skew shrinks with insertion, but it stayed at 60 ps
-       on the clock stage's routes, and 22 to 25 ps from a new global route
+       on the routes of the clock stage, and 22 to 25 ps from a new global route
        would take it over 80 ps.
      - low
      - The claim is gone from the plan. The balance after the global-route
-       repair takes back the shift of the new route (run r10: 82.0 ps on the
-       new route, 54.6 ps after the balance, 53.1 ps on the extraction).
+       repair takes back the shift of the new route (in run r10, 82.0 ps on
+       the new route, 54.6 ps after the balance and 53.1 ps on the
+       extraction).
      - stage reports of run r10, ``make clock-figures`` in run r11
    * - C9
      - ``scan_en`` has only a maximum bound, and later repair could rebuffer
@@ -231,6 +236,6 @@ plusarg, as listed in :doc:`verification`.
      - The ``ctrl_clk`` tree is not planned.
      - low
      - The plan now gives its figures (93.0 to 110.6 ps at SS, run r8). The
-       two clocks are asynchronous, and every crossing is bounded by a maximum
-       delay with its hold left to the synchronisers.
+       two clocks are asynchronous, and each crossing is bounded by a maximum
+       delay, with its hold left to the synchronisers.
      - ``make clock-figures`` (``ctrl_clk`` at SS and FF), run r11

@@ -11,5 +11,6 @@ and each predicts and fuses one 64 x 32-cell tile of the grid per frame.
    interface
    plan
    integration
+   pair
    verification
    design_review

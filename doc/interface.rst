@@ -2,16 +2,16 @@ HORTENSIA-OGU interface
 =======================
 
 HORTENSIA-OGU updates one 64 x 32-cell tile of the occupancy grid per frame. You
-load up to 4,096 particles and 128 beats of measurement evidence over the chain,
-start a frame, and the macro moves every particle, scatters the particle weights
-into a predicted mass per cell, fuses that mass with the evidence, and sends the
-2,048 cell records back over the chain. This page gives everything that is
-visible at the ports and registers. A testbench can be written from it alone.
+load up to 4,096 particles and 128 beats of measurement evidence over the chain
+and start a frame. The macro then moves each particle, scatters the particle
+weights into a predicted mass per cell, fuses that mass with the evidence, and
+sends the 2,048 cell records back over the chain. You can write a testbench
+from this page alone.
 
 Ports
 -----
 
-Every chain port is timed against ``core_clk``, and every ``s_axi_*`` port
+The chain ports are timed against ``core_clk`` and the ``s_axi_*`` ports
 against ``ctrl_clk``.
 
 =================  =====  ======  ==========================================
@@ -67,31 +67,34 @@ Bits       Field
 =========  =========================================================
 
 An instance consumes a beat when ``valid`` is 1, ``tag[4]`` is 0 and
-``tag[7:5]`` equals ``inst_id``. Every other beat, including a beat with
-``valid`` at 0, leaves on the east side unchanged, with tag and data, exactly
-three ``core_clk`` cycles after it was sampled on the west side. A consumed
-beat leaves in the same slot, three cycles later, either as a result beat of
-this instance or as an empty beat (``valid``, ``tag`` and ``data`` all 0).
-Results are only sent in the slots of consumed beats, so the DRAM side paces
-the results by sending slot beats.
+``tag[7:5]`` equals ``inst_id``. All other beats, including beats with
+``valid`` at 0, leave on the east side unchanged, with tag and data, three
+``core_clk`` cycles after they were sampled on the west side. A consumed beat
+leaves in the same slot three cycles later, as a result beat of this instance
+or as an empty beat (``valid``, ``tag`` and ``data`` all 0). Results are sent
+only in the slots of consumed beats, and the DRAM side paces the results by
+sending slot beats.
 
 Inbound kinds
 ~~~~~~~~~~~~~
 
-=====  ==============  ==========================================================
-Kind   Name            Payload and effect
-=====  ==============  ==========================================================
-0      slot            none; the slot may carry a result
-1      particles       four particles; slot ``4n + i`` takes bits ``[32i+31:32i]``
-2      evidence        16 cells of evidence; beat ``k`` holds cells ``16k`` to ``16k+15``
-3      frame start     none; starts a frame with the pending parameter set
-4      unload          none; sends the particle store back
-5      tile clear      none; empties the particle store, evidence and scatter banks
-6-15   unknown         consumed and ignored, sets ``ERRORS.UNKNOWN_KIND``
-=====  ==============  ==========================================================
+=====  ==============  ====================================  ==================================================
+Kind   Name            Payload                               Effect
+=====  ==============  ====================================  ==================================================
+0      slot            none                                  the slot may carry a result
+1      particles       four particles, slot ``4n + i``
+                       takes bits ``[32i+31:32i]``
+2      evidence        16 cells of evidence, beat ``k``
+                       holds cells ``16k`` to ``16k+15``
+3      frame start     none                                  starts a frame with the pending parameter set
+4      unload          none                                  sends the particle store back
+5      tile clear      none                                  empties the particle store, evidence and scatter
+                                                             banks
+6-15   unknown                                               consumed and ignored, sets ``ERRORS.UNKNOWN_KIND``
+=====  ==============  ====================================  ==================================================
 
-Every consumed beat, whatever its kind, frees its slot for a result. A command
-that arrives in a phase that does not accept it is ignored and sets
+A consumed beat of any kind frees its slot for a result. A command that
+arrives in a phase that does not accept it is ignored and sets
 ``ERRORS.PHASE``.
 
 Result kinds
@@ -113,9 +116,9 @@ Unused payload bits of a result beat are 0.
 Particles
 ---------
 
-A particle is 32 bits. Its position is counted in sub-cells of 1/16 cell, so
-that the x position is ``px = {cell_x, sub_x}`` (0 to 1,023) and the y position
-is ``py = {cell_y, sub_y}`` (0 to 511). The x velocity has one bit more than the
+A particle is 32 bits. Its position is counted in sub-cells of 1/16 cell. The
+x position is ``px = {cell_x, sub_x}`` (0 to 1,023) and the y position is
+``py = {cell_y, sub_y}`` (0 to 511). The x velocity has one bit more than the
 y velocity because the tile is twice as wide as it is tall.
 
 ===========  ==========  ===================================================
@@ -127,17 +130,17 @@ Bits         Field       Meaning
 ``[18:15]``  ``sub_y``   y position inside the cell
 ``[23:19]``  ``vel_x``   signed, sub-cells per unit of frame interval
 ``[27:24]``  ``vel_y``   signed, sub-cells per unit of frame interval
-``[31:28]``  ``weight``  unsigned; 0 marks an empty slot
+``[31:28]``  ``weight``  unsigned, 0 marks an empty slot
 ===========  ==========  ===================================================
 
 The cell index is ``c = cell[10:0] = cell_y * 64 + cell_x``.
 
 The store has 4,096 slots. Particle beats fill it in order from slot 0, four
 slots a beat. The loaded count ``N`` is the number of slots filled since the
-last tile clear or core reset, always a multiple of 4. A slot ``p`` with
-``p >= N`` is dead and is never read, whatever it holds. A slot whose weight is
-0 is empty. An empty slot is never scattered, never exits and is unloaded as
-an all-zero word.
+last tile clear or core reset, and it is always a multiple of 4. A slot ``p``
+with ``p >= N`` is dead and is not read, whatever it holds. A slot of weight 0
+is empty. An empty slot scatters no mass, does not exit and is unloaded as an
+all-zero word.
 
 A particle beat that would take ``N`` beyond ``PARTICLE_LIMIT`` (at most 4,096)
 is dropped and sets ``ERRORS.PARTICLES``.
@@ -145,9 +148,9 @@ is dropped and sets ``ERRORS.PARTICLES``.
 Predict
 -------
 
-Each frame moves every loaded slot once, with the parameter set that became
-active at the frame start. For slot ``p``, with the arithmetic in two's
-complement and every right shift arithmetic (rounding towards minus infinity):
+Each frame moves each loaded slot once, with the parameter set that became
+active at the frame start. The arithmetic is two's complement, and right shifts
+are arithmetic (rounding towards minus infinity). For slot ``p``:
 
 .. code-block:: text
 
@@ -162,8 +165,8 @@ A slot of weight 0 is written back unchanged. Otherwise the particle exits when
 ``qx < 0``, ``qx > 1023``, ``qy < 0`` or ``qy > 511``. A particle that stays
 gets ``{cell_x, sub_x} = qx[9:0]`` and ``{cell_y, sub_y} = qy[8:0]``, keeps its
 velocity and weight, and adds its weight to the mass of its new cell. A particle
-that exits adds no mass, its slot is written back as 0 (empty), and an exit
-result is sent:
+that exits adds no mass, and its slot is written back as 0 (empty). An exit
+result with these fields is sent:
 
 ============  ==========================================================
 Bits          Field
@@ -178,10 +181,10 @@ Noise
 ~~~~~
 
 The store has four particle SRAMs, and slot ``p`` lies in SRAM ``p[3:2]``. Each
-SRAM has its own 16-bit noise state, loaded from ``SEED0`` to ``SEED3`` at every
-frame start. The state steps once for every loaded slot of its SRAM, empty slots
-included, in slot order. A slot takes the state as it is before its own step.
-The step is
+SRAM has a 16-bit noise state, loaded from ``SEED0`` to ``SEED3`` at each frame
+start. The state steps once for each loaded slot of its SRAM, empty slots
+included, in slot order. A slot takes the state as it is before the step for
+that slot. The step is:
 
 .. code-block:: text
 
@@ -194,8 +197,8 @@ Scatter and fusion
 ------------------
 
 The mass of a cell is the sum of the weights of the particles that end the
-frame's predict in it. It is at most 4,096 x 15 = 61,440, so it never wraps.
-Fusion then computes, for every cell ``c``:
+predict of the frame in it, and it does not wrap in 16 bits. Fusion then
+computes, for each cell ``c``:
 
 .. code-block:: text
 
@@ -206,11 +209,10 @@ Fusion then computes, for every cell ``c``:
    record   = {log_odds[15:0], mass[15:0]}
 
 ``PRIOR[i] = floor(1024 * log2((i + 1) / 16))``, from -4,096 at 0 to 4,096 at
-255. The table is generated by ``model/prior_table.py``, which writes the RTL
-table and is used by the reference model.
+255.
 
 Evidence beat ``k`` gives cell ``16k + i`` in bits ``[8i+7:8i]``. Evidence beats
-are taken in arrival order, so the ``k``-th evidence beat after a tile clear or
+are taken in arrival order. The ``k``-th evidence beat after a tile clear or
 after the end of the previous frame is beat ``k``.
 
 Frame status
@@ -238,62 +240,45 @@ Code   Phase       What happens
 =====  ==========  ============================================================
 0      sweep       all four scatter banks are zeroed, 128 cycles
 1      idle        waiting for a command
-2      predict     lanes move particles; ends once every slot has moved and all
-                   128 evidence beats are in
+2      predict     lanes move particles until every slot has moved and all 128
+                   evidence beats are in
 3      fuse        512 cycles, four cells a cycle
 4      send        512 record beats in cell order, then the frame status beat
 5      unload      ``N / 4`` unloaded beats in slot order
 =====  ==========  ============================================================
 
-After every core reset and every tile clear, the sweep runs. Each command is
-accepted in these phases only:
+The sweep runs after each core reset and each tile clear. A command is
+accepted only in these phases:
 
 ===============  ================================================================
 Kind             Accepted in
 ===============  ================================================================
 particles        sweep, idle
-evidence         sweep, idle, predict, up to 128 beats; the 129th sets ``ERRORS.EVIDENCE``
-frame start      idle; in sweep it is held and starts the frame when the sweep ends
+evidence         sweep, idle, predict, up to 128 beats, and the 129th sets
+                 ``ERRORS.EVIDENCE``
+frame start      idle, and in sweep, where it is held and starts the frame when
+                 the sweep ends
 unload           idle
 tile clear       idle, sweep (another full sweep follows the one in progress)
 ===============  ================================================================
 
 A second frame start while one is held in the sweep sets ``ERRORS.PHASE``. A
-held frame start stays held through a tile clear in the sweep. At
-the end of send the evidence count returns to 0, so the next frame needs 128 new
-evidence beats, while the particles stay resident. Unload leaves the store as
-it is. Only a tile clear or a core reset empties it.
+held frame start stays held through a tile clear in the sweep. At the end of
+send the evidence count returns to 0, and the next frame needs 128 new evidence
+beats, while the particles stay resident. Unload leaves the store as it is.
+Only a tile clear or a core reset empties it.
 
 Result order
 ~~~~~~~~~~~~
 
 The exits of a frame leave before its records, and the records leave in cell
-order before the status beat. Exits of one frame can leave in any order,
-because lanes that exit in the same cycle are queued in an order that you must
-not rely on. Compare the exits of a frame as a set. Unloaded beats leave in slot
-order.
+order before the status beat. Unloaded beats leave in slot order. Exits of one
+frame can leave in any order, because lanes that exit in the same cycle are
+queued in an order that you must not rely on. Compare the exits of a frame as
+a set.
 
-When every particle exits and no slot beats arrive, lanes stall until slots
+When all particles exit and no slot beats arrive, the lanes stall until slots
 drain the exit queue. No exit is lost or repeated.
-
-Requests that meet
-------------------
-
-==================================================  =================================================
-Case                                                Outcome
-==================================================  =================================================
-two particles of one frame end in the same cell     the mass is the exact sum of both weights
-particles on one scatter-bank word in successive    exact, whatever the cells of that word
-cycles
-two lanes exit in the same cycle                    both exits are sent, in an order that is free
-an evidence beat during predict                     taken as the next beat ``k``
-an evidence beat during fuse, send or unload        ignored, ``ERRORS.PHASE``
-a parameter write while an apply is in flight       taken; it joins the next apply
-an apply while one is in flight                     refused with SLVERR
-an apply during predict                             pending; active at the next frame start
-a frame start in sweep                              held; the frame starts when the sweep ends
-a read and a write of one register in one cycle     the read returns the old value
-==================================================  =================================================
 
 Registers
 ---------
@@ -341,13 +326,15 @@ an apply with CLEAR_ERRORS at 1 when the core takes the apply.
 
 ``FRAME_CYCLES`` counts ``core_clk`` cycles from the cycle in which the frame
 starts to the cycle in which the last record is written into the tile buffer.
-It saturates at 0xFFFF, so a ``CYCLE_LIMIT`` of 0xFFFF never sets OVERRUN.
+It saturates at 0xFFFF, and a ``CYCLE_LIMIT`` of 0xFFFF therefore does not set
+OVERRUN.
 
-Registers 0x040 to 0x05C are a snapshot of the core's state, which the core
-sends across continuously. A value is at most 40 ``ctrl_clk`` cycles old. They
-read as 0 until the first snapshot after a control reset arrives, which
-``STATUS.SNAPSHOT_VALID`` shows. That first snapshot is one that the core
-starts after the control reset has ended, so it is never older than the reset.
+Registers 0x040 to 0x05C hold a snapshot of the core state, which the core
+sends across continuously. A value is at most 40 ``ctrl_clk`` cycles old. After
+a control reset these registers read as 0 until the first snapshot arrives,
+which ``STATUS.SNAPSHOT_VALID`` shows. The core starts that first snapshot
+after the control reset has ended, and the snapshot is therefore not older than
+the reset.
 
 Responses
 ~~~~~~~~~
@@ -359,36 +346,40 @@ an address that is not in the table, a write to an RO register, or an apply
 that is refused. A refused or failed write changes nothing. A read of an
 address that is not in the table returns 0 with SLVERR.
 
-A read and a write that are taken in the same cycle at the same address return
-the value from before the write.
-
 Parameters and apply
 ~~~~~~~~~~~~~~~~~~~~
 
 The parameter registers (0x010 to 0x030) have no effect until you apply them.
-A write to ``CONTROL`` with APPLY at 1 copies all of them, at once, into a
+A write to ``CONTROL`` with APPLY at 1 copies all of them at once into a
 snapshot that crosses to the core. The core takes the snapshot as its pending
 set, and ``STATUS.APPLY_BUSY`` stays 1 until the handshake has completed. The
-pending set becomes the active set at the next frame start, so every particle
-of a frame uses one parameter set, whenever an apply arrives. ``PARTICLE_LIMIT``
-is the exception: it acts as soon as the core takes the apply, because it
-bounds loading, which happens between frames. ``CYCLE_LIMIT`` judges a frame
-and belongs to the frame's active set like the motion parameters. Parameter
-registers may be written while APPLY_BUSY is 1, because the snapshot already
-holds the values of the apply.
+pending set becomes the active set at the next frame start. All particles of a
+frame therefore use one parameter set, whenever an apply arrives.
+
+``PARTICLE_LIMIT`` is the exception. It acts as soon as the core takes the
+apply, because it bounds loading, which happens between frames.
+``CYCLE_LIMIT`` judges a frame and, like the motion parameters, belongs to the
+active set of the frame. Parameter registers may be written while APPLY_BUSY is
+1, because the snapshot already holds the values of the apply.
 
 An apply is refused (SLVERR) while ``STATUS.APPLY_BUSY`` or
 ``STATUS.CORE_RESET`` is 1. To make a frame use an apply, wait for APPLY_BUSY to
 read 0 before you send the frame start.
 
+Throughput
+----------
+
+With slot beats arriving in every cycle, a resident tile of 4,096 uniformly
+scattered particles, with its 128 evidence beats already in, goes from the frame
+start at the west pins to its first record beat at the east pins within
+``700 + 6800 / LANES`` cycles.
+
 Resets
 ------
 
-Both resets are asynchronous at the pin and synchronised in their own domain.
-Each must be held low for at least 16 ``core_clk`` cycles and at least 8
-``ctrl_clk`` cycles, with both clocks running. That length lets the reset of one
-domain reach the other domain's synchroniser and clear the handshakes in both
-directions before either side leaves reset.
+Both resets are asynchronous at the pin and synchronised in the domain that
+they reset. Each must be held low for at least 16 ``core_clk`` cycles and at
+least 8 ``ctrl_clk`` cycles, with both clocks running.
 
 A reset ends at the second rising edge of its clock after the pin rises. The
 first chain beat that is taken is the one sampled at the third rising edge of
@@ -403,31 +394,41 @@ Reset             Effect
                   goes to sweep, and ``N``, the evidence count, the frame count, the error bits
                   and the exit queue are cleared. The pending and active parameter sets return
                   to the reset values of the registers, so you must apply again. The control
-                  side shows ``STATUS.CORE_RESET`` and refuses an apply; an apply in flight is
+                  side shows ``STATUS.CORE_RESET`` and refuses an apply. An apply in flight is
                   dropped. The control registers keep their values.
 ``ctrl_rst_n``    AXI ready outputs are 0 while it lasts, and every register returns to its
                   reset value. An apply in flight either completes, with the values copied
-                  before the reset, or is dropped; the core never takes a mixture. The core
+                  before the reset, or is dropped. The core never takes a mixture. The core
                   carries on with its frame, its pending set and its active set.
 both              Both domains start from their reset state, and neither handshake carries a
                   transfer out of the reset.
 ================  ==============================================================================
 
-Throughput
-----------
+Requests that meet
+------------------
 
-With slot beats arriving in every cycle, a resident tile of 4,096 uniformly
-scattered particles, with its 128 evidence beats already in, goes from the frame
-start at the west pins to its first record beat at the east pins within
-``700 + 6800 / LANES`` cycles, 2,400 cycles at four lanes.
+=======================================================  ==============================================
+Case                                                     Outcome
+=======================================================  ==============================================
+two particles of one frame end in the same cell          the mass is the exact sum of both weights
+particles on one scatter-bank word in successive cycles  exact, whatever the cells of that word
+two lanes exit in the same cycle                         both exits are sent, in an order that is free
+an evidence beat during predict                          taken as the next beat ``k``
+an evidence beat during fuse, send or unload             ignored, ``ERRORS.PHASE``
+a parameter write while an apply is in flight            taken, and it joins the next apply
+an apply while one is in flight                          refused with SLVERR
+an apply during predict                                  pending, and active at the next frame start
+a frame start in sweep                                   held, and the frame starts when the sweep ends
+a read and a write of one register in one cycle          the read returns the old value
+=======================================================  ==============================================
 
 Test inputs
 -----------
 
-``scan_en`` and ``test_mode`` are 0 in functional mode. In the shift mode
-``scan_en`` is 1, and ``scan_in[k]`` reaches ``scan_out[k]`` through chain
-``k``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by ``ctrl_clk``.
-Each stage of a chain inverts the bit it passes on, because the ASAP7 scan flop
-has only an inverted output. The chain lengths follow the netlist, and the scan
-stage of the flow writes them to ``build/ogu/reports/scan_chains.txt``.
-``test_mode`` at 1 makes each reset synchroniser pass its pin straight through.
+In the shift mode ``scan_en`` is 1, and ``scan_in[k]`` reaches ``scan_out[k]``
+through chain ``k``. Chains 0 to 6 are clocked by ``core_clk`` and chain 7 by
+``ctrl_clk``. Each stage of a chain inverts the bit that it passes on, because
+the ASAP7 scan flop has only an inverted output. The chain lengths follow the
+netlist, and the scan stage of the flow writes them to
+``build/ogu/reports/scan_chains.txt``. With ``test_mode`` at 1, each reset
+synchroniser passes its pin straight through.
