@@ -3,21 +3,18 @@ HORTENSIA-OGU design plan
 
 HORTENSIA-OGU is the occupancy-grid Bayesian updater of the driver-assist SoC,
 hardened as an ASAP7 macro with a 1.125 GHz core clock. One instance holds one
-64 x 32-cell tile and up to 4,096 particles. In every frame it moves each
-particle by the ego offset, its velocity and a little noise, scatters the
+64 x 32-cell tile and up to 4,096 particles. In each frame it moves the
+particles by the ego offset, their velocity and a little noise, scatters the
 particle weights into a predicted mass per cell, and fuses that mass with
 measurement evidence into a clamped log-odds value per cell. Eight instances
-abut in a west-to-east row and share one 137-bit chain to DRAM.
-
-Everything that you can see at the ports and registers is specified in
-:doc:`interface`. This page explains how the macro does it, how it is sized and
-clocked, and how it is laid out.
+abut in a west-to-east row and share one 137-bit chain to DRAM. The ports and
+registers are specified in :doc:`interface`.
 
 Units
 -----
 
-The macro is flat. Each unit below is one module, and every SRAM, clock gate
-and synchroniser stands behind a wrapper (``ogu_sram_sp_256x128``,
+The macro is flat. Each unit below is one module, and the SRAMs, clock gates
+and synchronisers stand behind wrappers (``ogu_sram_sp_256x128``,
 ``ogu_sram_1r1w_128x64``, ``ogu_clock_gate``, ``ogu_sync``,
 ``ogu_reset_sync``).
 
@@ -47,28 +44,29 @@ Size parameter
 ~~~~~~~~~~~~~~
 
 ``LANES`` sets the number of predict lanes. It is a parameter of ``ogu`` with
-its default (4) in ``ogu_pkg``, and 2, 3 and 4 are accepted. Lane ``k`` owns
-every particle SRAM ``s`` with ``s mod LANES = k``, so at two lanes each lane
-owns two SRAMs and at three lanes lane 0 owns SRAMs 0 and 3. The noise belongs
-to the SRAM, not to the lane, so results do not depend on ``LANES``.
+its default (4) in ``ogu_pkg``, and you can set it to 2, 3 or 4. Lane ``k``
+serves the particle SRAMs ``s`` with ``s mod LANES = k``. At two lanes each
+lane serves two SRAMs, and at three lanes lane 0 serves SRAMs 0 and 3. The
+noise state belongs to the SRAM rather than to the lane, which keeps the
+results independent of ``LANES``.
 
 Frame
 -----
 
-After a tile clear or a core reset the sequencer zeroes the scatter banks in a
+After a tile clear or a core reset, the sequencer zeroes the scatter banks in a
 128-cycle sweep and clears the loaded count ``N``. You then load particles and
-evidence over the chain and send a frame start. Only slots below ``N`` are ever
-read, so particles of an earlier tile cannot come back. Predict moves every
-loaded slot and scatters its weight. Fusion runs when predict is done and all
-128 evidence beats are in. Send then returns the 512 record beats, and the
-frame status beat closes the frame.
+evidence over the chain and send a frame start. Predict moves each loaded slot
+and scatters its weight. Fusion runs once predict is done and all 128 evidence
+beats are in. Send then returns the 512 record beats, and the frame status beat
+closes the frame. Slots at or above ``N`` are not read, which keeps the
+particles of an earlier tile from coming back.
 
 Particle pipeline
 ~~~~~~~~~~~~~~~~~
 
-A lane reads one particle word (four particles) every four cycles and writes it
-back once its four particles have moved, so its single-port SRAMs have cycles
-to spare. A particle passes these stages from read to mass write:
+A lane reads one particle word (four particles) once in four cycles and writes
+it back when the four particles have moved. This leaves the single-port SRAMs
+cycles to spare. A particle passes these stages from read to mass write:
 
 =====  ===================  ============================================================
 Step   Stage                Work
@@ -84,50 +82,51 @@ Step   Stage                Work
                             next edge
 =====  ===================  ============================================================
 
-The velocity product is registered before it is added, so the multiplier and
-the three-input add never share a cycle. This follows "Designing a Simple RTL
-Block for ASIC vs FPGA: A Pipelined 8-bit MAC", section "Critical Path
+The velocity product is registered before it is added, to keep the multiplier
+and the three-input add in separate cycles. This follows "Designing a Simple
+RTL Block for ASIC vs FPGA: A Pipelined 8-bit MAC", section "Critical Path
 Analysis", and "FPGA Master Guide: Complete Internal Architecture & How an FPGA
 Actually Works", section 48.3 "A multiply-accumulate".
 
-A particle that exits goes to the egress queue and its slot is written back as
-0. A slot of weight 0 is written back unchanged and makes no request, but it
-still steps its SRAM's noise state.
+A particle that exits goes to the egress queue, and its slot is written back
+as 0. A slot of weight 0 is written back unchanged and makes no request, but it
+still steps the noise state of its SRAM.
 
 Scatter banks
 ~~~~~~~~~~~~~
 
 Each bank takes one particle a cycle, repeat hits on one cell included. The
-loop is the address register, the regfile read, a forward mux, the field select
-and the 16-bit add, and the sum goes straight from the adder to the write port.
-When the word being read is the word being written at the same edge, the bank
-takes the last written word (with its updated field) instead of the SRAM data,
-whatever field the read hits. This makes back-to-back hits on one word, and
-three in a row on one cell, exact. The regfile model defines a read of the word
-being written as unknown, so a missing forward fails the testbench.
+loop runs from the address register through the regfile read, the forward mux,
+the field select and the 16-bit add, and the sum goes straight from the adder
+to the write port. When the word being read is the word being written at the
+same edge, the bank uses the last written word (with its updated field) in
+place of the SRAM data, whichever field the read hits. Back-to-back hits on one
+word, and three in a row on one cell, are then exact. The regfile model returns
+unknown for a read of the word being written, and a missing forward therefore
+fails the testbench.
 
-Nothing but the sweep and the fusion clear zeroes a bank. The sweep runs after
-every core reset and on every tile clear, and a frame start waits for it.
+Only the sweep and the fusion clear zero a bank. A frame start waits for the
+sweep to finish.
 
 Crossbar
 ~~~~~~~~
 
-Each lane presents one request (cell and weight) to bank ``cell[1:0]``. Each
-bank grants one request a cycle by round robin. A loser keeps its request and
-its lane stalls. The grant comes back in the cycle of the request, which is
-why the arbiters and the four bank address registers are placed within about
-30 um of every lane's request register (see `Timing budgets`_). A registered
-grant would leave a lane one particle every other cycle.
+Each lane presents one request (cell and weight) to bank ``cell[1:0]``, and
+each bank grants one request a cycle by round robin. The grant returns in the
+cycle of the request. For that reason the arbiters and the four bank address
+registers are placed within about 30 um of each request register (see
+`Timing budgets`_). A registered grant would limit a lane to one particle in
+two cycles.
 
 Fusion
 ~~~~~~
 
 Fusion processes one 16-cell group ``j`` in four cycles. It reads word ``j`` of
-the four banks once (cells ``16j`` to ``16j + 15``) and evidence beat ``j``
-once, then computes four records a cycle and writes one record word a cycle. It
-clears word ``j`` of every bank with one full-mask write, so the banks are zero
-for the next frame. The first stage looks up the prior table, and the second
-adds the evidence and clamps. The 128 groups take 512 cycles.
+the four banks (cells ``16j`` to ``16j + 15``) and evidence beat ``j`` once
+each, computes four records a cycle and writes one record word a cycle. It
+clears word ``j`` of each bank with one full-mask write, which leaves the banks
+at zero for the next frame. The first stage looks up the prior table, and the
+second adds the evidence and clamps. The 128 groups take 512 cycles.
 
 Egress and chain
 ~~~~~~~~~~~~~~~~
@@ -135,32 +134,37 @@ Egress and chain
 The chain has a west register at the west pins, a middle register near the
 centre and an east register at the east pins. The consume decision is taken
 from the west register, and the result mux sits just ahead of the east
-register, so the result for a slot is chosen two cycles before it leaves. The
-egress sends exits, records, unloaded words and the status beat in the order
-that :doc:`interface` gives, and queues the exits. Lanes that exit stall when
-the queue reaches a threshold that leaves room for every exit already in
-flight, which is ``LANES * EXITS_IN_FLIGHT`` entries (``EXITS_IN_FLIGHT`` is 4
-in ``ogu_pkg``).
+register. The result for a slot is therefore chosen two cycles before the slot
+leaves. The egress queues the exits and sends exits, records, unloaded words
+and the status beat in the order given in :doc:`interface`. Lanes that exit
+stall when the queue reaches a threshold that leaves room for the exits already
+in flight, ``LANES * EXITS_IN_FLIGHT`` entries (``EXITS_IN_FLIGHT`` is 4 in
+``ogu_pkg``).
 
 Crossings
 ~~~~~~~~~
 
 Parameters and status cross between ``ctrl_clk`` and ``core_clk`` as whole
-snapshots, each under a four-phase level handshake. For an apply the control
-side loads the parameter registers into a held snapshot register and raises
-its request. The core sees the request through ``ogu_sync``, copies the
-snapshot into its pending set and raises its acknowledge. The request falls,
-then the acknowledge falls, and ``STATUS.APPLY_BUSY`` clears. The pending set
-becomes the active set at the next frame start. Status crosses the other way
-in the same manner, one snapshot after another.
+snapshots, each under a four-phase level handshake. An apply takes these
+steps:
 
-The request and acknowledge registers reset to 0, which is the idle state, so
+#. The control side loads the parameter registers into a held snapshot register
+   and raises its request.
+#. The core sees the request through ``ogu_sync``, copies the snapshot into its
+   pending set and raises its acknowledge.
+#. The request falls, then the acknowledge falls, and ``STATUS.APPLY_BUSY``
+   clears.
+
+The pending set becomes the active set at the next frame start. Status crosses
+the other way in the same manner, one snapshot after another.
+
+The request and acknowledge registers reset to 0, which is the idle state, and
 no reset can leave a transfer pending. The snapshot registers have no reset and
 are loaded only when a transfer starts. A transfer that is cut by a control
 reset therefore either completes with the values copied before the reset or is
-dropped, and the core never takes a mixture. Each domain's reset is also
-synchronised into the other domain. The control side shows a core reset in
-``STATUS.CORE_RESET``, drops its request and refuses an apply until it ends.
+dropped. Each reset is also synchronised into the other domain. The control
+side shows a core reset in ``STATUS.CORE_RESET``, drops its request and refuses
+an apply until the reset ends.
 
 Memories
 --------
@@ -178,40 +182,40 @@ scatter banks             ``fakeregfile_128x64``       4      cell ``c`` in bank
 ========================  ===========================  =====  ==================================================
 
 A particle beat fills one whole word, and successive beats go to successive
-SRAMs, so a resident tile is spread evenly over the four particle SRAMs.
+SRAMs. A resident tile is therefore spread evenly over the four particle SRAMs.
 
-Before fusion the records of the tile buffer are dead, so each evidence beat is
-written into the first record word of its own group. Fusion reads it before the
-group's records overwrite it. The four record words of group ``j`` lie in SRAM
-``j[0]``, and the evidence of group ``j + 1`` lies in the other SRAM, so fusion
-reads the next evidence beat while it writes the current records, and neither
-single-port SRAM sees two accesses in one cycle. Evidence can therefore arrive
-at any time between a tile clear and the end of predict.
+The records in the tile buffer are dead before fusion, and each evidence beat
+is written into the first record word of its group. Fusion reads the beat
+before the records of the group overwrite it. The four record words of group
+``j`` lie in SRAM ``j[0]``, and the evidence of group ``j + 1`` lies in the
+other SRAM. Fusion can then read the next evidence beat while it writes the
+current records, with neither single-port SRAM accessed twice in one cycle.
+Evidence can therefore arrive at any time between a tile clear and the end of
+predict.
 
-Every cell of a 16-cell group lies in one word of the four banks (``c[10:4]``
-equal), and ``c[1:0]`` is ``cell_x[1:0]``, so uniformly scattered particles
-spread evenly over the banks.
+The cells of a 16-cell group lie in one word of the four banks (equal
+``c[10:4]``). The bank is selected by ``c[1:0]``, which is ``cell_x[1:0]``, and
+uniformly scattered particles therefore spread evenly over the banks.
 
 Arithmetic
 ~~~~~~~~~~
 
-The particle fields, the predict equations and the fusion equations are given
-in :doc:`interface`. Every right shift truncates towards minus infinity. The
-mass accumulator is 16 bits wide, and 4,096 particles of the largest weight
-(15) give at most 61,440, below 65,536, so the mass never wraps and needs no
-saturation logic. The width follows "Designing a Simple RTL Block for ASIC vs
-FPGA: A Pipelined 8-bit MAC", section "Accumulator Width and Overflow", which
-sizes an accumulator from the count and size of the terms it adds.
+The particle fields and the predict and fusion equations are given in
+:doc:`interface`. The mass accumulator is 16 bits wide. The largest mass,
+4,096 particles of the largest weight (15), is 61,440, which is below 65,536.
+The mass therefore cannot wrap and needs no saturation logic. The width follows "Designing a Simple RTL
+Block for ASIC vs FPGA: A Pipelined 8-bit MAC", section "Accumulator Width and
+Overflow".
 
 Throughput
 ----------
 
-The requirement is ``700 + 6800 / LANES`` cycles for a resident tile of
-uniformly scattered particles, from frame start to the first record beat. At
-four lanes on four banks, with held requests and round-robin grants, about 2.6
-requests are granted a cycle. Predict then takes about 1,580 cycles on average
-and 1,630 at worst over random tiles. Fixed priority would take about 1,890 and
-miss the goal.
+The throughput goal of :doc:`interface` (section Throughput) counts from frame
+start to the first record beat, and the table below gives it for each setting.
+At four lanes on four banks, with held requests and round-robin grants, about
+2.6 requests are granted a cycle. Predict then takes about 1,580 cycles on
+average and 1,630 at worst over random tiles. Fixed priority would take about
+1,890 and miss the goal.
 
 =====  =====================  =========================  ======  ===================
 Lanes  Goal (cycles)          Predict                    Fusion  Left for the rest
@@ -233,15 +237,16 @@ Clocks and resets
 ``ctrl_clk`` (1,778 ps). The two clocks are asynchronous.
 
 Each reset is asynchronous at its pin and released through ``ogu_reset_sync``,
-whose two flops are ``DFFASRHQNx1`` cells. Every other register resets
+whose two flops are ``DFFASRHQNx1`` cells. All other registers reset
 synchronously, because ASAP7 has no scan flop with an asynchronous reset. A
-synchronous reset acts only on an edge that reaches the register, so
-``ogu_clock_gate`` ORs its domain's synchronised reset into the enable.
+synchronous reset acts only on an edge that reaches the register, and
+``ogu_clock_gate`` therefore ORs the synchronised reset of its domain into the
+enable.
 
 A reset must be held for at least 16 ``core_clk`` cycles and 8 ``ctrl_clk``
-cycles (both 14.2 ns). In that time a reset of one domain reaches the other
-domain's two-flop synchroniser, and the handshakes in both directions return to
-idle before either side leaves reset. The longer round trip starts from a
+cycles (both 14.2 ns). In that time a reset of one domain reaches the two-flop
+synchroniser of the other domain, and the handshakes in both directions return
+to idle before either side leaves reset. The longer round trip starts from a
 control reset:
 
 .. list-table::
@@ -262,31 +267,9 @@ control reset:
    * - total
      - 12.5
 
-A core reset takes the same path the other way (11.6 ns). Both fit in 14.2 ns.
-The same length also gives every gated register more than two edges and
-flushes the three chain stages.
-
-Scan
-----
-
-All flops except the reset synchroniser flops are scan flops, in eight chains.
-Chains 0 to 6 are on ``core_clk`` and chain 7 is on ``ctrl_clk``. Every clock
-gate is an ``ICGx*`` cell with its ``SE`` pin on ``scan_en``, so shift clocks
-every flop. ``test_mode`` makes each reset synchroniser pass its pin straight
-through, so the tester controls the resets. Scan shift runs at 100 MHz on both
-clocks.
-
-``scan_en`` must settle at every ``SE`` pin between the last shift edge and
-the capture edge one shift period later: 10 ns at 100 MHz, less the 300 ps
-shift uncertainty and the setup of the flop or clock gate. The constraints
-bound it at 2,000 ps from the pin, a fifth of the period, so that the tester
-may switch it up to about 7.5 ns after the last shift edge. The placer's repair
-buffers a net of 7,177 pins as a chain, and the chain reached its last flop
-in 1,938 ps at SS on the global routes of run r9, 62 ps inside the bound. The placement stage therefore
-rebuilds the net as a tree: the pins are split in turn along the wider side of
-their box, into eight groups a level, down to leaves of at most 16 pins, and
-each group is driven by a buffer at its centre. On run r9's placement the tree
-reaches its last pin in 555 ps at SS, 1.4 ns inside the bound.
+A core reset takes the same path the other way (11.6 ns). Both fit in 14.2 ns,
+which also gives each gated register more than two edges and flushes the three
+chain stages.
 
 Floorplan
 ---------
@@ -304,10 +287,10 @@ total                                    15,050
 core at 54%                              about 27,900
 =======================================  ==============
 
-With W = 2H this gives about 236 um by 118 um. The final size is recomputed from
-the first synthesis and then frozen. The outline is the die; the core is
-inset 2.16 um on every side so that the outer rails keep their vias. The measured figures go in this table, each
-with the run in ``runs/`` that gave it:
+With W = 2H this gives about 236 um by 118 um. The final size is recomputed
+from the first synthesis and then frozen. The outline is the die, and the core
+is inset 2.16 um on each side to keep the vias of the outer rails. The table
+below gives the measured figures and the run in ``runs/`` that gave each.
 
 =======================================  ==============  ============  ===================
 Figure                                   Estimate        Measured      Run
@@ -332,14 +315,14 @@ utilisation                              54%             53.9%         floorplan
 Macros
 ~~~~~~
 
-The six large SRAMs stand on the south edge, 84 um tall, which leaves a band of
+The six large SRAMs, 84 um tall, stand on the south edge and leave a band of
 about 34 um along the north for the chain and the control logic. Their pins are
 on one long side, on M4. The SRAMs of the west half are placed MY and those of
-the east half R0, so every pin side faces the centre, and a channel of 10 to
-12 um on each pin side holds the interface logic and hold buffers. No other
+the east half R0, so that all pin sides face the centre. A channel of 10 to
+12 um on each pin side contains the interface logic and hold buffers. No other
 orientation is used, because the M4 pins need horizontal escape.
 
-The tile buffer (``T0``, ``T1``) is innermost because fusion writes it every
+The tile buffer (``T0``, ``T1``) is innermost because fusion writes it in each
 cycle. The particle SRAMs (``P0`` to ``P3``) are outermost because a lane reads
 one of their words in four cycles. The four regfiles (``S0`` to ``S3``) sit in
 the centre with the lanes, the crossbar and fusion, each with its adder and
@@ -363,32 +346,31 @@ supply                  2      top          ``VDD`` and ``VSS`` straps on M7
 
 The south edge carries no pins. At a spacing of 0.192 um, 69 chain pins on M4
 and 68 on M6 take about 13 um of each side edge, well inside the north band.
-Matched tracks let two instances abut with every chain net connected by the
+Matched tracks let two instances abut with all chain nets connected by the
 abutment alone.
 
 Power grid
 ~~~~~~~~~~
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the
-block's supply pins, so that the chip's M8 can drop onto them. A macro grid
-runs from M5 down to each SRAM's M4 supply stripes. The regfiles draw several
-times the current density of logic, so each gets an M7 strap pair over it. M8
-and M9 belong to the chip.
+supply pins of the block, for the M8 of the chip to drop onto. A macro grid
+runs from M5 down to the M4 supply stripes of each SRAM. The regfiles draw
+several times the current density of logic, and each has an M7 strap pair over
+it. M8 and M9 belong to the chip.
 
-The static IR drop limit of 2% a rail is split between the levels, because
+The static IR-drop limit of 2% a rail is split between the levels, because
 their drops add. The block takes 1.2%, and the M8 and M9 grid of the abutted
 pair takes 0.8%. SRAM power is taken as 2.5 mW for each 256x128 and 1.2 mW for
 each 128x64, 19.8 mW in all. The fake SRAM views state an internal energy on
-every clock pin that would add about 3 mW to 6 mW a macro on top of these
-figures. The sign-off configuration therefore reads run-time copies of the SRAM
-views without internal power, so the figures above stand alone. Each SRAM clock
-goes through its own clock gate.
+each clock pin that would add about 3 mW to 6 mW a macro on top of these
+figures. To avoid counting it, the sign-off configuration reads run-time copies
+of the SRAM views without internal power. Each SRAM clock is gated separately.
 
 At the ``ogu_pair`` level each ``ogu`` is a macro whose timing model states no
-power, so the M8 and M9 grid would otherwise be analysed without the current of
-the two blocks. The pair's sign-off configuration therefore sets
-``power.macro_mw`` for ``ogu`` to the block's own workload power, SRAM figures
-included, and the pair's analysed power must be at least twice that figure.
+power, and the M8 and M9 grid would be analysed without the current of the two
+blocks. The sign-off configuration of the pair therefore sets
+``power.macro_mw`` for ``ogu`` to the workload power of the block, SRAM figures
+included (see :doc:`verification` for the check on it).
 
 Clock tree
 ~~~~~~~~~~
@@ -404,63 +386,72 @@ west and east port registers, arrival difference    25 ps
 clock pin slew at TT                                60 ps
 ==================================================  =============
 
-The tree's buffers and clock gates are SLVT. The clock stage of run r8, with
-LVT cells, gave 276.3 to 338.6 ps at SS; the same stage with SLVT cells and
-the gates below gave 214.4 to 274.6 ps (run r10). Skew on the clock stage's
-routes stayed about the same (62.3 and 60.1 ps), and the shorter tree leaves
-more room to the 350 ps limit and less OCV on every path. ``ctrl_clk`` has a
-tree of its own, built by the same step, with 93.0 to 110.6 ps and 17.6 ps of
-skew at SS in run r8. The tree is a few hundred cells, under 2% of the
-block, against the 35% that SLVT may take (``make check-layout`` counts the
-share). The 14 SRAM clock pins (25 fF each,
-as much as about 50 flop clock pins) are sinks of the register tree, and their
-load is counted when the tree is built. Each regfile's read and write clocks
-come from one buffer, so the bank loop sees no skew between them.
+The buffers and clock gates of the tree are SLVT. The clock stage gave these
+figures at SS:
+
+=====  ===================================  ==============  ==================
+Run    Tree cells                           Insertion (ps)  Skew (ps)
+=====  ===================================  ==============  ==================
+r8     LVT                                  276.3 to 338.6  62.3
+r10    SLVT, gates moved (see below)        214.4 to 274.6  60.1
+=====  ===================================  ==============  ==================
+
+The skew is taken on the routes of the clock stage. The shorter tree leaves
+more room to the insertion limit and less OCV on each path. ``ctrl_clk`` has a
+separate tree, built by the same step, with 93.0 to 110.6 ps and 17.6 ps of
+skew at SS in run r8. The tree is a few hundred cells, under 2% of the block,
+against the 35% that SLVT may take (``make check-layout`` counts the share).
+The 14 SRAM clock pins (25 fF each, as much as about 50 flop clock pins) are
+sinks of the register tree, and their load is counted when the tree is built.
+The read and write clocks of each regfile come from one buffer, which keeps
+skew between them out of the bank loop.
 
 Synthesis leaves each clock gate by its enable logic, up to tens of microns
 from the registers that it clocks, and the tree builder then adds a branch of
-buffers below the gate. Before the tree is built, every gate that clocks
+buffers below the gate. Before the tree is built, each gate that clocks
 registers is moved to the median of its registers (74 gates, 30.5 um on
-average in run r10). Gates that clock an SRAM stay, because their SRAM buffer
-sits at the macro pin.
+average in run r10). Gates that clock an SRAM stay in place, because their SRAM
+buffer sits at the macro pin.
 
 The tree builder balances its branches on placement estimates. On routed wires
-the deep gated branches (a lane's word gate, three levels below its clock gate)
-come out earliest and the branches it padded with delay buffers to meet them
-come out latest, so the flow balances the tree again on global routes, in a
-stage of its own (``flow/clock.tcl`` with ``flow/clock_adjust.tcl``), before
-timing repair:
+the deep gated branches (the word gate of a lane, three levels below its clock
+gate) come out earliest, and the branches that the builder padded with delay
+buffers to meet them come out latest. The flow therefore balances the tree
+again on global routes, in a separate stage (``flow/clock.tcl`` with
+``flow/clock_adjust.tcl``) before timing repair. The steps are:
 
-#. a buffer at the clock port, so that the port's driving cell sees one input;
-#. leaf drivers whose far pins see over 40 ps of slew at SS are upsized, and
-   split at the widest gap between their sinks where that is not enough;
-#. late branches lose delay buffers where every sink below stays at least as
-   late as the earliest sink;
-#. early branches gain a BUFx4 where all their sinks stay under the latest;
-#. leaves with early port registers gain a BUFx4 where their port registers
+#. A buffer is inserted at the clock port, so that the driving cell of the port
+   sees one input.
+#. Leaf drivers whose far pins see over 40 ps of slew at SS are upsized, and
+   split at the widest gap between their sinks where that is not enough.
+#. Late branches lose delay buffers where all sinks below stay at least as late
+   as the earliest sink.
+#. Early branches gain a BUFx4 where all their sinks stay under the latest.
+#. Leaves with early port registers gain a BUFx4 where their port registers
    stay under the latest port register.
 
-Each step is rerouted and timed again before the next. The routing stages
-route every net again, and a new global route moved the latest sinks by 22 to
-25 ps from the routes that the clock stage balanced (runs r8 and r10). The
+The design is rerouted and timed again after each step. The routing stages
+route all nets again, and in runs r8 and r10 a new global route moved the
+latest sinks by 22 to 25 ps from the routes that the clock stage balanced. The
 global routing stage therefore runs steps 3 to 5 once more after its timing
-repair, on the routes that detailed routing follows. Detailed routing then
-moves the port registers by a few picoseconds, so the first two ECO rounds
-run step 5 on their extraction where it puts the port registers more than
-20 ps apart. The third round repairs timing only, on the extraction of the
-second, because the hold repair of a round is timed before its new clock nets
-have an extraction (run r11: -3.5 ps at FF after the second round's balance,
-+5.0 ps after the third round). Every other ECO change
-leaves the tree as routed: in r7 each round made one tree change judged before
-it had an extraction, and skew widened from 87.5 to 113.7 ps.
+repair, on the routes that detailed routing follows.
+
+Detailed routing then moves the port registers by a few picoseconds. The first
+two ECO rounds therefore run step 5 on their extraction where it puts the port
+registers more than 20 ps apart. The third round repairs timing only, on the
+extraction of the second, because the hold repair of a round is timed before
+its new clock nets have an extraction. In run r11, hold at FF was -3.5 ps after
+the balance of the second round and +5.0 ps after the third round. No other
+ECO change touches the routed tree. In r7 each round made one tree change that
+was judged before it had an extraction, and skew widened from 87.5 to 113.7 ps.
 
 Timing budgets
 --------------
 
-Every port budget counts from the mean clock arrival at the macro's registers,
-so the clock insertion is not part of a budget. A port path is the data path
-after (or before) its register, plus that register's departure from the mean
-arrival.
+Port budgets count from the mean clock arrival at the registers of the macro,
+and the clock insertion is not part of a budget. A port path is the data path
+after (or before) its register, plus the departure of that register from the
+mean arrival.
 
 The setup uncertainty is 3% of each period (27 ps on ``core_clk``, 53 ps on
 ``ctrl_clk``).
@@ -481,10 +472,10 @@ fusion                       two stages (lookup, then add and clamp)
 
 The two port paths of the abutted link use 746 ps, which leaves 116 ps for the
 clock arrival difference between the two instances. The bank loop and the
-request-grant path close at RVT only because of their placement, so the adder
-sits beside the regfile pins and the arbiters sit among the lanes. Fusion in
-one stage would take about 1,040 ps at RVT and 870 ps at LVT, and would close
-only in SLVT, which is capped at 35% of cells.
+request-grant path close at RVT only because of their placement, with the adder
+beside the regfile pins and the arbiters among the lanes. Fusion in one stage
+would take about 1,040 ps at RVT and 870 ps at LVT, and would close only in
+SLVT, which is capped at 35% of cells.
 
 Corners and margins
 ~~~~~~~~~~~~~~~~~~~
@@ -497,8 +488,31 @@ hold                     FF, 0.77 V, 0 C, and SS
 clock slew               TT
 =======================  ==========================================================
 
-Hold uncertainty is 10 ps. On-chip variation is 5%. The SRAM views exist at
-the typical corner only, so their timing is derated by 10% (0.90 early and
-1.10 late, at every corner), and every timing and IR figure that rests on them
-is an estimate: the SRAM paths at SS and FF, and the SRAM share of the power
-that the IR-drop analysis spreads over the grid.
+Hold uncertainty is 10 ps, and on-chip variation is 5%. The SRAM views exist at
+the typical corner only. Their timing is therefore derated by 10% (0.90 early
+and 1.10 late, at all corners), and the timing and IR figures that rest on them
+are estimates. These are the SRAM paths at SS and FF, and the SRAM share of the
+power that the IR-drop analysis spreads over the grid.
+
+Scan
+----
+
+All flops except the reset synchroniser flops are scan flops, in eight chains
+(see :doc:`interface` for their clocks). The clock gates are ``ICGx*`` cells
+with their ``SE`` pins on ``scan_en``, and shift therefore clocks all flops.
+``test_mode`` bypasses the reset synchronisers, which gives the tester control
+of the resets. Scan shift runs at 100 MHz on both clocks.
+
+``scan_en`` must settle at each ``SE`` pin between the last shift edge and the
+capture edge one shift period later. That window is 10 ns at 100 MHz, less the
+300 ps shift uncertainty and the setup of the flop or clock gate. The
+constraints bound ``scan_en`` at 2,000 ps from the pin, a fifth of the period,
+which lets the tester switch it up to about 7.5 ns after the last shift edge.
+
+Placement repair buffers the net of 7,177 pins as a chain, and on the global
+routes of run r9 the chain reached its last flop in 1,938 ps at SS, 62 ps
+inside the bound. The placement stage therefore rebuilds the net as a tree. The
+pins are split in turn along the wider side of their box, into eight groups a
+level, down to leaves of at most 16 pins, and each group is driven by a buffer
+at its centre. On the placement of run r9 the tree reaches its last pin in
+555 ps at SS, 1.4 ns inside the bound.
