@@ -494,6 +494,57 @@ and 1.10 late, at all corners), and the timing and IR figures that rest on them
 are estimates. These are the SRAM paths at SS and FF, and the SRAM share of the
 power that the IR-drop analysis spreads over the grid.
 
+Timing models
+~~~~~~~~~~~~~
+
+The Liberty models of the macro (``flow/views/liberty.tcl``) hold the setup and
+hold arc of each input as a table over two slews:
+
+* the slew at the clock pin (0, 10, 20, 40 and 80 ps)
+* the slew at the data pin (5, 10, 20, 40, 80 and 160 ps, plus the functional
+  slew)
+
+The functional slew is the one that a ``BUFx2_ASAP7_75t_R`` gives at each input
+net with its wire load of 4 fF or 8 fF, about 40 ps on a chain input. Each
+point is the measured value with the OCV and SRAM derate of the macro. It is
+taken as the change in the slack of the port from the ideal clock edge and the
+functional slew. The clock-to-output arcs are tables over the clock pin slew
+and the load.
+
+The tables replace scalar arcs, which fell short at the next level. At the
+functional slew of about 42 ps the scalar arcs asked 12 ps too little hold at
+SS where the input buffers of the pair drive the pin at about 15 ps. A clock
+edge of 11 ps at the pin delays the clock tree of the macro by about 3 ps,
+which a scalar arc taken at an ideal clock edge does not include.
+
+The model comparison (``scripts/liberty_vs_extracted.tcl``) therefore also
+times a fast drive, with no wire load on the inputs and a 12 ps clock edge at
+both clock pins.
+
+=====================================  =========================================
+Models                                 Fast drive in the model comparison
+=====================================  =========================================
+scalar arcs of run r11                 fail by +20.7 ps of input hold at SS
+slew tables                            pass at 1.07 ps
+=====================================  =========================================
+
+Abutted pair
+~~~~~~~~~~~~
+
+The pair (``flow/pair/settings.tcl``) repairs hold to 20 ps on its global
+routes, because the global routes read hold at the macro inputs 9.5 ps better
+than the extracted layout does (10.1 ps against 0.6 ps at SS). With the slew
+tables and this margin, the flat timing of the pair passed in a trial build on
+r11's layout:
+
+=====  ======  ==========
+Check  Corner  Slack (ps)
+=====  ======  ==========
+hold   SS      +8.1
+hold   FF      +5.0
+setup  SS      +6.6
+=====  ======  ==========
+
 Scan
 ----
 
