@@ -17,19 +17,19 @@ macros, checks the results of each macro against the generated cases in
 Ports
 -----
 
-=========================  =======================================================
-Ports                      Use
-=========================  =======================================================
-``west_*``                 chain input of ``u_west``, as on ``ogu``
-``east_*``                 chain output of ``u_east``, as on ``ogu``
+============================  =========================================
+Ports                         Use
+============================  =========================================
+``west_*``                    chain input of ``u_west``, as on ``ogu``
+``east_*``                    chain output of ``u_east``, as on ``ogu``
 ``core_clk``, ``core_rst_n``  shared by both macros
 ``ctrl_clk``, ``ctrl_rst_n``  shared by both macros
-``s0_axi_*``               AXI4-Lite slave of ``u_west``
-``s1_axi_*``               AXI4-Lite slave of ``u_east``
+``s0_axi_*``                  AXI4-Lite slave of ``u_west``
+``s1_axi_*``                  AXI4-Lite slave of ``u_east``
 ``scan_en``, ``test_mode``    shared by both macros
-``scan_in[k]``             into chain ``k`` of ``u_west``
-``scan_out[k]``            out of chain ``k`` of ``u_east``
-=========================  =======================================================
+``scan_in[k]``                into chain ``k`` of ``u_west``
+``scan_out[k]``               out of chain ``k`` of ``u_east``
+============================  =========================================
 
 Scan chain ``k`` of ``u_west`` feeds scan chain ``k`` of ``u_east``, so each of
 the eight pair chains is as long as both macro chains together. The instance
@@ -41,19 +41,19 @@ Floorplan
 The die is the two macros plus a column on each side and a band along the
 north. Nothing else is placed beside or under the macros.
 
-============================  ==========  ==========================================
-Item                          Size (um)   Reason
-============================  ==========  ==========================================
-``ogu``                       243.0 x 121.5   the macro's frozen outline
-side column, west and east    8.64        a buffer for each of the 137 chain ports,
-                                          20 sites of 0.432 um so that ``u_west``
-                                          keeps its pins on the M5 tracks
-north band                    10.8        36 rows for the north port buffers, the
-                                          clock buffers and the repeaters between
-                                          the macros, three empty rows above the
-                                          macro pins and one at the die edge
-die                           503.28 x 132.3  2 x 8.64 + 2 x 243.0 by 121.5 + 10.8
-============================  ==========  ==========================================
+==========================  ==============  =========================================
+Item                        Size (um)       Reason
+==========================  ==============  =========================================
+``ogu``                     243.0 x 121.5   the macro's frozen outline
+side column, west and east  8.64            a buffer for each of the 137 chain ports,
+                                            20 sites of 0.432 um so that ``u_west``
+                                            keeps its pins on the M5 tracks
+north band                  10.8            36 rows for the north port buffers, the
+                                            clock buffers and the repeaters between
+                                            the macros, three empty rows above the
+                                            macro pins and one at the die edge
+die                         503.28 x 132.3  2 x 8.64 + 2 x 243.0 by 121.5 + 10.8
+==========================  ==============  =========================================
 
 The macros stand on the south edge of the die. Every chain port sits at the
 pair's edge on the track and layer of the macro pin behind it (M4 or M6), with
@@ -146,15 +146,16 @@ abutted link between the macros has no budget of its own: it is the output
 path of ``u_west`` plus the input path of ``u_east`` within 862 ps, which the
 views time directly.
 
-The route stage repairs hold with the stock repair, and then pads each macro
-input that still misses hold with a chain of ``BUFx2`` cells, about 25 ps each
-at SS, pass by pass on the global routes, until it meets the 10 ps margin at
-both corners. On r8's views the stock repair stopped short (RSZ-0064:
--127.2 ps at ``u_west/scan_in[5]``) and two pins took 12 buffers. On r11's
-views, whose hold arcs carry the macro's OCV, with the least ``scan_in`` delay
-at 170 ps, the bound that the pair's own tree gives, the stock repair reached
-+10.2 ps of hold at SS and +10.4 ps at FF on global routes, with +12.6 ps of
-setup at SS, and the padding step added no buffer.
+The route stage repairs hold with the stock repair to a margin of 20 ps, and
+then pads each macro input that still misses it with a chain of ``BUFx2``
+cells, about 25 ps each at SS, pass by pass on the global routes. The margin
+is 20 ps because the global routes read hold at the macro inputs about 10 ps
+better than the extracted layout (10.1 ps on the global routes against 0.6 ps
+extracted, at SS, with a margin of 10 ps). On r8's views the stock repair
+stopped short (RSZ-0064: -127.2 ps at ``u_west/scan_in[5]``), and two pins
+took 12 buffers. On the current views, whose check arcs are tables over the
+clock and data slews at the pin, the stock repair reaches the margin but for
+a fraction of a picosecond at one or two pins, which take one buffer each.
 
 Building and checking
 ---------------------
