@@ -159,9 +159,18 @@ The models are written as follows:
   serves all three corners.
 * The ports are ideal, with no driving cell on the inputs and no load on the
   outputs, because ``write_timing_model`` would count them into every arc and
-  the next level would count them again. The setup and hold arcs of the inputs
-  are scalar and hold at the slew that a ``BUFx2_ASAP7_75t_R`` gives at each
-  input net.
+  the next level would count them again.
+* Each setup and hold arc is a table over the slew at the clock pin (0 to
+  80 ps) and the slew at the data pin (5 to 160 ps). One point of each row is
+  the slew that a ``BUFx2_ASAP7_75t_R`` gives at the input with the wire load
+  of the constraints (about 40 ps on a chain input), where the arc is the
+  value of ``write_timing_model``. Every other point is that value moved by the
+  change in the port's slack, timed on the extracted macro. A pin that you
+  drive harder gets less delay inside the macro and needs more hold: at SS,
+  ``west_data[123]`` asks 148.5 ps of hold at 42 ps and 157 ps at 15 ps.
+* The clock-to-output arcs are tables over the slew at the clock pin and the
+  load. A slower clock edge delays the macro's tree, by about 3 ps at SS for
+  a 12 ps edge.
 * Every setup and hold arc carries the macro's own OCV: the 5% derate on the
   macro's clock and data paths, and the 10% SRAM derate where an input reaches
   an SRAM. ``write_timing_model`` leaves every derate out, so each arc gets the
@@ -181,8 +190,10 @@ that.
 ``make liberty-vs-extracted`` times the extracted macro with OCV and the SRAM
 derate, as sign-off does, and the models as the next level does, and compares
 input setup, input hold, output late and output early arrival port by port
-against a limit of 10 ps. In run r11 the worst difference was 0.58 ps at SS,
-0.53 ps at TT and 0.54 ps at FF.
+against a limit of 10 ps. It does so twice, once with the functional drivers
+and loads and an ideal clock edge, and once with a fast drive (inputs without
+wire load and a 12 ps edge at both clock pins, close to what the pair gives).
+RUN_LVE_FIGURES
 
 Resets and registers
 --------------------

@@ -18,7 +18,7 @@ read_sdc constraints/ogu_views.sdc
 read_spef $views_dir/ogu.spef
 
 # Write the slew that each input's driving cell gives at its own net
-# The model's setup and hold arcs are scalar, so they hold the first gate's delay at this slew only.
+# write_timing_model takes its check arcs at this slew, which is one point of each row of the tables.
 set output [open $slews_path.new w]
 set count 0
 foreach port [all_inputs] {
