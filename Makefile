@@ -16,7 +16,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
-.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early cases prior-table picture clean FORCE
+.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early cases prior-table picture picture-routed clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -197,9 +197,12 @@ sram-views: $(SRAM_VIEWS)
 $(SRAM_VIEWS) &: scripts/sram_views.py
 	python3 -B scripts/sram_views.py build/sram_views
 
-# Layout picture for the run records
+# Layout pictures for the run records
 picture: $(BUILD)/6_detail.odb
 	convert $(BUILD)/layout.png -resize 800x -colors 64 runs/ogu_placed.png
+
+picture-routed: $(BUILD)/final.odb
+	convert $(BUILD)/final.png -resize 800x -colors 64 runs/ogu_routed.png
 
 # Generated sources
 prior-table:

@@ -14,3 +14,4 @@ and each predicts and fuses one 64 x 32-cell tile of the grid per frame.
    pair
    verification
    design_review
+   release

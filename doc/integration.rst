@@ -9,15 +9,15 @@ own AXI4-Lite slave on ``ctrl_clk``. The ports and registers are specified in
 :doc:`interface`, the budgets are derived in :doc:`plan`, and the pair is
 described in :doc:`pair`. Every measured figure names the run that made it.
 
-In run r11, ``make signoff`` from a clean checkout built both levels and ran
-their sign-off and the project's own checks. The README gives each verdict
-and figure.
+In run r12, ``make signoff`` from a clean checkout built both levels and ran
+their sign-off and the project's own checks, all of which passed. The README
+gives each verdict and figure, and :doc:`release` names the release.
 
 The row
 -------
 
 Place the instances in R0, side by side with no gap. One instance is
-243.0 x 121.5 um (run r11), which makes the row 1,944.0 um wide. Every east chain
+243.0 x 121.5 um (run r12), which makes the row 1,944.0 um wide. Every east chain
 output lies on the same track and layer as the west chain input of the same
 bit, so each link of the chain is made by abutment alone, with no wire or cell
 between the instances. Drive the west chain inputs of the westernmost instance
@@ -85,10 +85,10 @@ left for the clock arrival difference at the two chain registers      116
 ====================================================================  ========
 
 The arrival difference is your skew between the two ``core_clk`` pins plus the
-spread of the chain port registers inside the macro. With the spread of run r11
+spread of the chain port registers inside the macro. With the spread of run r12
 at SS (21.6 ps, see `Clocks`_), keep your skew between the ``core_clk`` pins of
-neighbours within 94 ps at SS. The flat timing of the pair in run r11, on
-both netlists and their extractions, gives the link +379.8 ps of setup and
+neighbours within 94 ps at SS. The flat timing of the pair in run r12, on
+both netlists and their extractions, gives the link +379.9 ps of setup and
 +158.6 ps of hold at SS, and +72.5 ps of hold at FF, with both macros clocked
 almost together. At FF the link's hold is the tighter bound, so keep your skew
 between neighbours within 72 ps there.
@@ -118,7 +118,7 @@ every scan port                          shift        5,000        both
 =======================================  ===========  ===========  ==============
 
 Balance your tree against the insertion below, from ``make clock-figures`` on
-the extracted layout of run r11.
+the extracted layout of run r12.
 
 ======  ==================  =========  ============================  ==================
 Corner  ``core_clk`` (ps)   Skew (ps)  Chain port registers (ps)     ``ctrl_clk`` (ps)
@@ -193,7 +193,8 @@ input setup, input hold, output late and output early arrival port by port
 against a limit of 10 ps. It does so twice, once with the functional drivers
 and loads and an ideal clock edge, and once with a fast drive (inputs without
 wire load and a 12 ps edge at both clock pins, close to what the pair gives).
-RUN_LVE_FIGURES
+In run r12 the worst difference was 1.07 ps at SS, 0.66 ps at TT and 0.57 ps
+at FF, all of them at the fast drive.
 
 Resets and registers
 --------------------
@@ -229,7 +230,7 @@ Chain   Clock         Flops (run r4)
 7       ``ctrl_clk``  380
 ======  ============  ====================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and run r11 flushed all
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and run r12 flushed all
 8 chains of the final netlist, 7,088 flops in all. Every stage inverts the bit
 it passes on, because the ASAP7 scan flop has only an inverted output.
 ``scan_en`` at 1 shifts every chain and opens every clock gate. ``test_mode``
@@ -246,9 +247,11 @@ You can thread chain ``k`` through the row, as the pair does from its western
 instance to its eastern one, or bring out the chains of each instance
 separately. Some scan inputs ask a large hold at SS, because their chains
 start on a flop late in the clock tree, and the models' hold arcs include the
-macro's OCV. In run r11 the stock hold repair of the pair met hold at every
-macro input with ``scan_in`` changing no earlier than 170 ps after the clock
-pin, and needed no padding.
+macro's OCV. In run r12 the stock hold repair of the pair, to a margin of
+20 ps on its global routes, met hold at every macro input but one, which took
+one buffer, with ``scan_in`` changing no earlier than 170 ps after the clock
+pin. Repair your hold with a margin that covers the difference between your
+estimate and your extraction, since the pair lost 9.5 ps there.
 
 Power
 -----
@@ -279,7 +282,7 @@ The static IR-drop limit of 2% per rail is shared between the levels, because
 their drops add:
 
 ==============================================  =======  ===============================
-Level                                           Limit    Run r11
+Level                                           Limit    Run r12
 ==============================================  =======  ===============================
 ``ogu``, M1 to M7                               1.2%     ``VDD`` 0.808%, ``VSS`` 0.783%
 your grid from the bumps to the M7 straps,      0.8%     ``VDD`` 0.771%, ``VSS`` 0.529%
@@ -288,7 +291,7 @@ measured on ``ogu_pair``
 
 The drops rest on the power that sign-off analysed at the typical corner with
 the activity of the testbench on the final netlist, 31.8 mW for one ``ogu``
-and 63.7 mW for the pair (run r11). A row of eight therefore draws about
+and 63.8 mW for the pair (run r12). A row of eight therefore draws about
 255 mW. The SRAM part of that power is not analysed but fixed, at 2.5 mW for
 each of the six ``fakeram_256x128`` and 1.2 mW for each of the four
 ``fakeregfile_128x64``, 19.8 mW for each instance. Sign-off reads copies of
@@ -312,8 +315,8 @@ on them and are estimates:
 Open items
 ----------
 
-``signoff/pending`` lists what is open, with its figure and cause. Read it
-with the package, since it names every target that run r11 did not meet.
+No target is open in release 1.0, so the package comes without a
+``signoff/pending`` list. :doc:`release` lists the known weaknesses.
 
 Hand-off package
 ----------------

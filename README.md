@@ -8,18 +8,24 @@ scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Routed ogu macro (run r11)](runs/ogu_routed.png)
+![Routed ogu macro (run r12)](runs/ogu_routed.png)
 
-The macro is routed to GDS with its hand-off package, and run r11 (`make
-signoff` from a clean checkout, commit `a9c4701`, flow stages from the commits listed in the record) gives `SIGNOFF PASS ogu` (28 checks) and
-`SIGNOFF PASS ogu_pair` (27 checks). The project's own checks in the same run: the layout check, scan flush, four-state reset, clock figures at SS, TT and FF and the model comparison pass, and the flat timing of the pair fails hold by 9.8 ps at SS and 4.7 ps at FF (r8: 34.4 and 9.2 ps), so the design is not yet signed off at every target. Every
-figure below names the run that measured it; r11's record is
-`runs/r11_clean_rebuild_slvt_tree.rst`.
+The macro is routed to GDS with its hand-off package and signed off at every
+target. Run r12 (`make signoff` from a clean clone with an empty HOME, commit
+`f65803d`) gives `SIGNOFF PASS ogu` (28 checks) and `SIGNOFF PASS ogu_pair`
+(27 checks), and every check of the project's own passes in the same run:
+the layout check, scan flush, four-state reset, clock figures at SS, TT and
+FF, the model comparison and the flat timing of the pair at SS and FF.
+`signoff run --release` passes on both levels at commit `f199836`, which is
+release 1.0 (`doc/release.rst`). Nothing is open, so the repository holds no
+`signoff/pending`. r12's record is `runs/r12_release_candidate.rst`. Every figure below
+names the run that measured it, and r12's macro is byte-identical to r11's
+up to its final database.
 
 RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
 39,070 synthesis cells and a die of 243.0 x 121.5 um, which a starting
 utilisation of 54% gives. A later change to `rtl/` needs a reason from a
-report, a review finding or a failing test; none has been made since.
+report, a review finding or a failing test, and none has been made since.
 
 The SRAM views are characterised at the typical corner only. Their timing at
 SS and FF carries a 10% derate, and the SRAM part of the power that the IR
@@ -28,31 +34,32 @@ SRAM path and every IR figure below is an estimate.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +6.6 ps (r8: +3.3 ps) | r11, sign-off |
-| Hold at SS and FF | no negative slack | +5.0 ps at FF, +17.4 ps at SS (r8: +5.1 ps at FF) | r11, sign-off |
-| Control clock | 1,778 ps | met | r11, sign-off |
-| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | r11, sign-off bench (test=workload, seed=1) |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | r5, and every CI run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r5, and every CI run |
-| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.0% at the end | r11, `make check-layout` |
-| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r11, `make check-layout` |
-| Signal layers | M1 to M7 | M2 to M7 used | r5, sign-off |
-| SLVT share | at most 35% | 2.65% of 44,938 cells (1,190 SLVT, most of them in the clock tree) | r11, `make check-layout` |
-| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | r11, sign-off |
-| Clock insertion, every corner | 350 ps | 236.0 to 298.1 ps at SS, 183.1 to 242.0 at TT, 155.2 to 217.3 at FF (r8: 360.7 at SS) | r11, `make clock-figures` |
-| Clock skew, every corner | 80 ps | 62.1 ps at SS, 58.9 at TT, 62.0 at FF (r8: 87.9 at SS) | r11, `make clock-figures` |
-| West and east port registers | within 25 ps | 21.6 ps at SS, 19.2 at TT, 21.5 at FF (r8: 34.8 at SS) | r11, `make clock-figures` |
-| Clock-pin slew at TT | 60 ps | 42.2 ps (r8: 59.7 ps) | r11, sign-off |
-| Static IR drop | 1.2% in the block | 0.81% on VDD, 0.78% on VSS, at 31.8 mW (estimate) | r11, sign-off |
-| Timing models against the layout, with OCV, hold at outputs included | within 10 ps | worst 0.58 ps at SS, 0.53 at TT, 0.54 at FF (r8's models: 217 ps) | r11, `make liberty-vs-extracted` |
-| Abutted pair, flat | setup and hold at SS, hold at FF | setup +6.6 ps at SS; hold -9.8 ps at SS and -4.7 ps at FF (r8: -34.4 and -9.2 ps); the link +379.8 ps of setup, +158.6 ps of hold at SS and +72.5 ps at FF | r11, `make pair-flat-timing` |
-| Scan flush | every chain | 8 chains, 7,088 flops pass | r11, `make scan-flush` |
-| Four-state reset | no control output unknown | pass | r11, `make reset-four-state` |
-| `scan_en` | within its 2,000 ps bound | a tree of 585 buffers, 555 ps at SS on r9's placement, against a 40-deep chain at 1,938 ps | r9 placement, sign-off r11 |
+| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +6.6 ps | r12 `f65803d`, sign-off |
+| Hold at SS and FF | no negative slack | +17.4 ps at SS, +5.0 ps at FF | r12 `f65803d`, sign-off |
+| Control clock | 1,778 ps | met | r12 `f65803d`, sign-off |
+| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | r12 `f65803d`, sign-off bench (test=workload, seed=1) |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | r12 `f65803d`, sign-off, and every CI run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r12 `f65803d`, sign-off, and every CI run |
+| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.0% at the end | r12 `f65803d`, `make check-layout` |
+| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r12 `f65803d`, `make check-layout` |
+| Signal layers | M1 to M7 | M2 to M7 used | r12 `f65803d`, sign-off |
+| SLVT share | at most 35% | 2.65% of 44,938 cells (1,190 SLVT, most of them in the clock tree) | r12 `f65803d`, `make check-layout` |
+| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | r12 `f65803d`, sign-off |
+| Clock insertion, every corner | 350 ps | 236.0 to 298.1 ps at SS, 183.1 to 242.0 at TT, 155.2 to 217.3 at FF | r12 `f65803d`, `make clock-figures` |
+| Clock skew, every corner | 80 ps | 62.1 ps at SS, 58.9 at TT, 62.0 at FF | r12 `f65803d`, `make clock-figures` |
+| West and east port registers | within 25 ps | 21.6 ps at SS, 19.2 at TT, 21.5 at FF | r12 `f65803d`, `make clock-figures` |
+| Clock-pin slew at TT | 60 ps | 42.2 ps | r12 `f65803d`, sign-off |
+| Static IR drop | 1.2% in the block | 0.81% on VDD, 0.78% on VSS, at 31.8 mW (estimate) | r12 `f65803d`, sign-off |
+| Timing models against the layout, with OCV, at the functional and a fast drive | within 10 ps | worst 1.07 ps at SS, 0.66 at TT, 0.57 at FF (r11's scalar models: 20.7 ps at SS) | r12 `f65803d`, `make liberty-vs-extracted` |
+| Abutted pair, flat | setup and hold at SS, hold at FF | setup +6.6 ps at SS, hold +8.1 ps at SS and +5.0 ps at FF (r11: -9.8 and -4.7 ps); the link +379.9 ps of setup, +158.6 ps of hold at SS and +72.5 ps at FF | r12 `f65803d`, `make pair-flat-timing` |
+| Pair IR drop | 0.8% from the bumps to M7 | 0.77% on VDD, 0.53% on VSS, at 63.8 mW (estimate) | r12 `f65803d`, pair sign-off |
+| Scan flush | every chain | 8 chains, 7,088 flops pass | r12 `f65803d`, `make scan-flush` |
+| Four-state reset | no control output unknown | pass | r12 `f65803d`, `make reset-four-state` |
+| `scan_en` | within its 2,000 ps bound | a tree of 585 buffers, 555 ps at SS on r9's placement, against a 40-deep chain at 1,938 ps | r9 placement, sign-off r12 |
 
-Open items, each with its figure and cause, stand in `signoff/pending`. The
-`ogu_pair` level signs off with setup +18.2 ps and hold +1.6 ps at SS and
-0.77% of IR drop on VDD (limit 0.8%, estimate) at 63.7 mW.
+The `ogu_pair` level signs off with setup +20.4 ps and hold +8.7 ps at SS on
+the models. Known weaknesses, the two surviving mutants among them, are listed
+in `doc/verification.rst` and `doc/release.rst`.
 
 ## Hand-off package
 
@@ -79,6 +86,7 @@ never copies or wraps.
 | `iverilog` (Icarus) | scan flush and four-state reset simulation |
 | `verilator` | bench runs (through `signoff`) |
 | `python3` | reference model and case generator |
+| `convert` (ImageMagick) | the layout pictures of the run records |
 | ASAP7 platform of OpenROAD-flow-scripts | libraries, LEFs and SRAM views, read where they lie (`$FLOW_HOME/platforms/asap7`) |
 
 ## Use
@@ -109,6 +117,7 @@ the outline goal is measured on the routed layout. Other targets:
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make prior-table` | regenerates `rtl/ogu_prior_rom.sv` |
 | `make picture` | `runs/ogu_placed.png` from the last detailed placement |
+| `make picture-routed` | `runs/ogu_routed.png` from the routed database |
 
 A stage is redone only when the content of its inputs changes. Each OpenROAD
 stage runs at 8 threads.
