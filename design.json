@@ -61,18 +61,18 @@
     "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=smoke",
+      "+test=cases",
       "+test=workload +seed=1",
       "+test=workload +seed=2",
       "+test=hits",
-      "+test=edges",
       "+test=exit_flood",
       "+test=core_reset",
       "+test=ctrl_reset",
       "+test=joint_reset",
       "+test=axi",
       "+test=chain",
-      "+test=reload"
+      "+test=drift +ctrl_period_ns=1.779",
+      "+test=axi +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

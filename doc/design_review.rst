@@ -1,14 +1,16 @@
 Design review
 =============
 
-The plan in :doc:`plan` was reviewed three times against the requirements by
+The plan in :doc:`plan` was reviewed four times against the requirements by
 working concrete cases through it. R1 to R11 come from the first review and S1
 to S4 from the second. Each of them failed the plan as it then stood and
 changed it. C1 to C10 come from the review of the clock tree and ``scan_en``
 changes (SLVT tree, clock gates at their registers, the balance after the
 global-route repair and in the ECO, the ``scan_en`` tree). Where one of these
 found the plan silent on a point that the flow or the constraints already
-handle, the fix column says where. Bench runs are named by their ``+test``
+handle, the fix column says where. G1 comes from the review of the plan for
+the 1.25 GHz grade, and is fixed ahead of it because the testbench cannot
+change once that work starts. Bench runs are named by their ``+test``
 plusarg, as listed in :doc:`verification`.
 
 .. list-table::
@@ -239,3 +241,17 @@ plusarg, as listed in :doc:`verification`.
        two clocks are asynchronous, and each crossing is bounded by a maximum
        delay, with its hold left to the synchronisers.
      - ``make clock-figures`` (``ctrl_clk`` at SS and FF), run r11
+   * - G1
+     - The testbench derives ``ctrl_clk`` as twice the ``core_clk`` period
+       that it is given. At 0.800 ns it would run ``ctrl_clk`` at 1.600 ns,
+       faster than its constraint of 1.778 ns, so the bench and power checks
+       of the faster grade would fail. At the exact 2:1 ratio the two clocks
+       also keep one phase for a whole run, so no run sees their edges meet.
+     - high
+     - The testbench takes the ``ctrl_clk`` period from ``+ctrl_period_ns``
+       (1.778 ns by default). Reset pulses, snapshot waits and the watchdog
+       count cycles of both clocks. ``test=drift`` sweeps the phase through
+       two ``core_clk`` periods during resets, applies and snapshots.
+     - ``test=drift`` at 1.779 ns and ``test=axi`` at a ``core_clk`` of
+       0.800 ns in every sign-off run, and ``make bench-clocks`` (every test
+       at ten clock settings with three seeds), run r13

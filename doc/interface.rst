@@ -417,6 +417,9 @@ an evidence beat during predict                          taken as the next beat 
 an evidence beat during fuse, send or unload             ignored, ``ERRORS.PHASE``
 a parameter write while an apply is in flight            taken, and it joins the next apply
 an apply while one is in flight                          refused with SLVERR
+an apply and a ``STATUS`` read in one cycle              the apply is judged in the next cycle, and a
+                                                         read in that cycle shows the APPLY_BUSY that
+                                                         decides it
 an apply during predict                                  pending, and active at the next frame start
 a frame start in sweep                                   held, and the frame starts when the sweep ends
 a read and a write of one register in one cycle          the read returns the old value

@@ -28,6 +28,7 @@ step() {
 checks() {
     step scan_flush make -s scan-flush
     step reset_four_state make -s reset-four-state
+    step bench_clocks env BENCH_CLOCKS_JOBS=2 make -s bench-clocks
     step check_layout make -s check-layout
     step clock_figures make -s clock-figures
     step liberty_vs_extracted make -s liberty-vs-extracted

@@ -67,6 +67,7 @@ module ogu_tb;
   localparam int SNAPSHOT_WAIT = 48;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int CTRL_RESET_CYCLES = 8;
+  localparam int SWEEP_CYCLES = 128;
 
   typedef struct packed {
     logic valid;
@@ -240,7 +241,11 @@ module ogu_tb;
     return longint'($floor(($realtime - ctrl_start) / ctrl_period + 0.5)) + 1;
   endfunction
 
-  // number of the last ctrl_clk edge at or before now
+  // number of the last edge at or before now
+  function automatic longint core_edges_passed();
+    return longint'($floor(($realtime - core_start) / core_period + 0.001)) + 1;
+  endfunction
+
   function automatic longint ctrl_edges_passed();
     return longint'($floor(($realtime - ctrl_start) / ctrl_period + 0.001)) + 1;
   endfunction
@@ -269,9 +274,10 @@ module ogu_tb;
     end
   endtask
 
-  // Place the ctrl_clk edges at a seed-dependent phase, but at least 20 ps
-  // from every core_clk edge and drive point, so that no run depends on the
-  // order of simultaneous events.
+  // Start ctrl_clk at a seed-dependent phase, at least 20 ps from a core_clk
+  // edge or drive point. At a whole ratio this phase holds for the run, so no
+  // such run depends on the order of simultaneous events. At any other ratio
+  // the edges drift and meet, and every check must hold there too.
   function automatic real ctrl_phase(input int unsigned draw);
     int period_ps;
     int ctrl_ps;
@@ -1148,7 +1154,11 @@ module ogu_tb;
 
   // resets
 
+  real sweep_end_time = 0.0;
+
+  // The sweep after a core reset ends at the 131st core_clk edge after the pin rises.
   function automatic void forget_core_state();
+    sweep_end_time = $realtime + (SWEEP_CYCLES + 3) * core_period;
     frames_completed = 0;
     expected_errors = '0;
     model_loaded = 0;
@@ -1159,15 +1169,24 @@ module ogu_tb;
   longint core_reset_fall_ctrl_edge = 0;
   longint ctrl_release_edge = 0;
 
+  // Wait on core_clk until a reset that fell after the given edges has been
+  // held for the minimum number of edges of both clocks.
+  task automatic hold_reset_on_core(input longint core_fall_edge, input longint ctrl_fall_edge);
+    while (core_edges_passed() < core_fall_edge + CORE_RESET_CYCLES || ctrl_edges_passed() < ctrl_fall_edge + CTRL_RESET_CYCLES)
+      @(posedge core_clk);
+  endtask
+
   // Hold core_rst_n low for the minimum length. The beat queued for the
   // second edge after the release must be dropped and the one for the third
   // edge taken.
   task automatic pulse_core_reset(input beat_t dropped_beat, input beat_t first_beat);
+    longint core_fall_edge;
     @(posedge core_clk);
     #(core_drive);
     core_rst_n = 1'b0;
+    core_fall_edge = core_edges_passed();
     core_reset_fall_ctrl_edge = ctrl_edges_passed() + 1;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    hold_reset_on_core(core_fall_edge, core_reset_fall_ctrl_edge - 1);
     #(core_drive);
     core_rst_n = 1'b1;
     forget_core_state();
@@ -1178,13 +1197,31 @@ module ogu_tb;
   endtask
 
   task automatic pulse_ctrl_reset();
+    longint core_fall_edge;
+    longint ctrl_fall_edge;
     @(posedge ctrl_clk);
     #(ctrl_drive);
     ctrl_rst_n = 1'b0;
-    repeat (CTRL_RESET_CYCLES) @(posedge ctrl_clk);
+    core_fall_edge = core_edges_passed();
+    ctrl_fall_edge = ctrl_edges_passed();
+    while (ctrl_edges_passed() < ctrl_fall_edge + CTRL_RESET_CYCLES || core_edges_passed() < core_fall_edge + CORE_RESET_CYCLES)
+      @(posedge ctrl_clk);
     #(ctrl_drive);
     ctrl_rst_n = 1'b1;
     ctrl_release_edge = ctrl_edges_passed() + 1;
+  endtask
+
+  // Queue the beats for the second and third core_clk edges after a release
+  // in the background, so that a read can meet the third ctrl_clk edge.
+  task automatic queue_after_release(input beat_t dropped_beat, input beat_t first_beat);
+    fork
+      begin
+        @(posedge core_clk);
+        void'(queue_raw(dropped_beat));
+        @(posedge core_clk);
+        void'(queue_raw(first_beat));
+      end
+    join_none
   endtask
 
   task automatic pulse_both_resets(input beat_t dropped_beat, input beat_t first_beat);
@@ -1192,16 +1229,13 @@ module ogu_tb;
     #(core_drive);
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    hold_reset_on_core(core_edges_passed(), ctrl_edges_passed());
     #(core_drive);
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     ctrl_release_edge = ctrl_edges_passed() + 1;
     forget_core_state();
-    @(posedge core_clk);
-    void'(queue_raw(dropped_beat));
-    @(posedge core_clk);
-    void'(queue_raw(first_beat));
+    queue_after_release(dropped_beat, first_beat);
   endtask
 
   // Present a read so that it is valid at the third ctrl_clk edge after the
@@ -1233,6 +1267,7 @@ module ogu_tb;
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
     repeat (24) @(posedge core_clk);
+    hold_reset_on_core(0, 0);
     #(core_drive);
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
@@ -1252,8 +1287,16 @@ module ogu_tb;
     note($sformatf("ID %h, %0d lanes", value, lanes));
   endtask
 
+  // Wait until a snapshot shows the state at the call and the end of any
+  // sweep. A change in the core reaches the snapshot within one handshake
+  // round and one crossing, about 8 core_clk and 11 ctrl_clk cycles.
   task automatic wait_snapshot();
+    longint call_core_edge;
+    real sweep_seen_time;
+    call_core_edge = core_edges_passed();
+    sweep_seen_time = sweep_end_time + 10.0 * core_period + 14.0 * ctrl_period;
     wait_ctrl_cycles(SNAPSHOT_WAIT);
+    while (core_edges_passed() < call_core_edge + SNAPSHOT_WAIT || $realtime < sweep_seen_time) @(posedge ctrl_clk);
   endtask
 
   task automatic check_parameter_registers(input logic [31:0] expected [9], input string label);
@@ -1786,6 +1829,7 @@ module ogu_tb;
   // returns to 0 before the pins rise, so the release is the functional one.
   task automatic test_mode_resets();
     logic [31:0] value;
+    longint fall_edges [2];
     note("test_mode at 1 with register traffic and particle beats, then both resets");
     test_mode = 1'b1;
     write_register(ADDRESS_INTERVAL, 32'h33);
@@ -1798,19 +1842,19 @@ module ogu_tb;
     #(core_drive);
     core_rst_n = 1'b0;
     ctrl_rst_n = 1'b0;
+    fall_edges[0] = core_edges_passed();
+    fall_edges[1] = ctrl_edges_passed();
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
     #(core_drive);
     test_mode = 1'b0;
     repeat (4) @(posedge core_clk);
+    hold_reset_on_core(fall_edges[0], fall_edges[1]);
     #(core_drive);
     core_rst_n = 1'b1;
     ctrl_rst_n = 1'b1;
     ctrl_release_edge = ctrl_edges_passed() + 1;
     forget_core_state();
-    @(posedge core_clk);
-    void'(queue_raw(foreign_valid_beat()));
-    @(posedge core_clk);
-    void'(queue_raw(foreign_valid_beat()));
+    queue_after_release(foreign_valid_beat(), foreign_valid_beat());
     check_joint_reset_state();
     read_register(ADDRESS_STATUS, value);
     if (value != STATUS_SNAPSHOT_VALID) fail($sformatf("STATUS reads %h after the test mode reset", value));
@@ -1852,8 +1896,11 @@ module ogu_tb;
     unload_and_compare("smoke unload", 1'b1);
   endtask
 
-  // Apply while one is in flight, with a STATUS read taken in the same cycle.
+  // Apply while one is in flight, with a STATUS read taken in the next cycle.
+  // The write is judged in the cycle after it is taken, so that read shows
+  // the APPLY_BUSY that decides it.
   task automatic apply_refusals(input logic [31:0] second_control, output int refusals);
+    int judged_reads;
     logic [31:0] status;
     logic [1:0] first_response;
     logic [1:0] second_response;
@@ -1863,6 +1910,7 @@ module ogu_tb;
     longint write_edge;
     longint read_edge;
     refusals = 0;
+    judged_reads = 0;
     for (int attempt = 0; attempt < 4; attempt++) begin
       wait_apply_done();
       axi_write(ADDRESS_CONTROL, 32'h1, 4'hF, first_response, completed, write_edge);
@@ -1870,14 +1918,19 @@ module ogu_tb;
       if (attempt > 1) wait_ctrl_cycles(attempt - 1);
       fork
         axi_write(ADDRESS_CONTROL, second_control, 4'hF, second_response, completed, write_edge);
-        axi_read(ADDRESS_STATUS, status, read_response, read_completed, read_edge);
+        begin
+          @(posedge ctrl_clk);
+          axi_read(ADDRESS_STATUS, status, read_response, read_completed, read_edge);
+        end
       join
-      if (write_edge == read_edge && status[0] && second_response != SLVERR)
-        fail($sformatf("apply taken with APPLY_BUSY at 1 answered %b", second_response));
-      if (write_edge == read_edge && !status[0] && second_response != OKAY)
-        fail($sformatf("apply taken with APPLY_BUSY at 0 answered %b", second_response));
+      if (read_edge == write_edge + 1 && status[0] && second_response != SLVERR)
+        fail($sformatf("apply judged with APPLY_BUSY at 1 answered %b", second_response));
+      if (read_edge == write_edge + 1 && !status[0] && second_response != OKAY)
+        fail($sformatf("apply judged with APPLY_BUSY at 0 answered %b", second_response));
+      if (read_edge == write_edge + 1) judged_reads++;
       if (second_response == SLVERR) refusals++;
     end
+    if (judged_reads == 0) note("the STATUS read never met the cycle that judged the apply");
     wait_apply_done();
   endtask
 
@@ -2334,6 +2387,78 @@ module ogu_tb;
                                          value, seen_status_edge - start_edge));
   endtask
 
+  // Repeat resets, applies and snapshots until the ctrl_clk edges have moved
+  // through two core_clk periods against the core edges, then check that
+  // a frame runs on the last applied set.
+  task automatic test_drift();
+    real slip;
+    real moved;
+    longint first_ctrl_edge;
+    int steps;
+
+    // phase moved by each ctrl_clk cycle
+    slip = ctrl_period - core_period * $floor(ctrl_period / core_period + 0.5);
+    if (slip < 0.0) slip = -slip;
+    if (slip < 0.0005) fatal("the clocks hold one phase, so there is no drift to sweep");
+    note($sformatf("ctrl_clk edges move %0.3f ns a cycle against core_clk", slip));
+
+    // load a tile that the resets will clear
+    read_case("smoke");
+    slot_percent = 60;
+    load_case_tile();
+    wait_queue_empty();
+
+    // rotate through the crossings until the phase has swept two core periods
+    first_ctrl_edge = ctrl_edges_passed();
+    steps = 0;
+    moved = 0.0;
+    while (moved < 2.0 * core_period || steps < 8) begin
+      case (steps % 4)
+        0: begin
+          joint_reset_in_traffic(4 + random_below(60));
+        end
+        1: begin
+          core_reset_with_applies(random_below(9) - 6, foreign_valid_beat());
+        end
+        2: begin
+          pulse_ctrl_reset();
+          read_after_ctrl_reset(ADDRESS_ID, {16'h4F47, 4'd0, 4'(lanes), 5'd0, OWN_ID}, "ID");
+          check_parameter_registers(RESET_PARAMETERS, "after the ctrl reset");
+          wait_snapshot();
+          expect_register(ADDRESS_STATUS, STATUS_SNAPSHOT_VALID, "STATUS after the ctrl reset");
+          expect_register(ADDRESS_LOADED_COUNT, 32'(model_loaded), "LOADED_COUNT after the ctrl reset");
+        end
+        default: begin
+          stage_reset_parameters();
+          staged_parameters[0] = 32'(random_below(256));
+          staged_parameters[1] = 32'(random_below(256));
+          staged_parameters[2] = 32'(random_below(256));
+          for (int index = 5; index < 9; index++) staged_parameters[index] = 32'(random_below(65536));
+          apply_staged(1'b0);
+          check_parameter_registers(staged_parameters, "after the apply");
+          for (int beat = 0; beat < 2; beat++) send_particle_beat(random_data());
+          wait_queue_empty();
+          wait_snapshot();
+          expect_register(ADDRESS_STATUS, STATUS_SNAPSHOT_VALID, "STATUS after the apply");
+          expect_register(ADDRESS_PHASE, {29'b0, PHASE_IDLE}, "PHASE after the apply");
+          expect_register(ADDRESS_LOADED_COUNT, 32'(model_loaded), "LOADED_COUNT after two particle beats");
+          expect_register(ADDRESS_ERRORS, {27'b0, expected_errors}, "ERRORS after the apply");
+        end
+      endcase
+      steps++;
+      moved = real'(ctrl_edges_passed() - first_ctrl_edge) * slip;
+    end
+    note($sformatf("%0d steps moved the phase by %0.3f ns, %0.2f core periods", steps, moved, moved / core_period));
+
+    // frame on the last applied set
+    for (int beat = 0; beat < 4; beat++) send_particle_beat(random_data());
+    random_evidence();
+    send_evidence(0, 128);
+    run_model_frame("frame after the drift");
+    wait_snapshot();
+    check_status_registers(PHASE_IDLE);
+  endtask
+
   // main
 
   initial begin : main
@@ -2343,9 +2468,12 @@ module ogu_tb;
     // read the run's settings
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // A run may give its own core period ahead of the one that sign-off
+    // appends, because $value$plusargs returns the first match.
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("ctrl_period_ns=%f", ctrl_period));
     core_period = $floor(core_period * 1000.0 + 0.5) / 1000.0;
-    ctrl_period = 2.0 * core_period;
+    ctrl_period = $floor(ctrl_period * 1000.0 + 0.5) / 1000.0;
     name_hash = 0;
     for (int index = 0; index < test_name.len(); index++) name_hash = name_hash * 31 + test_name[index];
     test_random = (seed * 32'h9E3779B9) ^ name_hash ^ 32'h5DEECE66;
@@ -2358,7 +2486,10 @@ module ogu_tb;
              core_period, ctrl_period, ctrl_start - core_start);
 
     // start clocks and the watchdog
-    watchdog_time = (test_name == "chain" ? 110000 : (test_name == "exit_flood" ? 60000 : 30000)) * core_period;
+    // The watchdog counts in the longer of a core period and half a control
+    // period, because every test mixes work on both clocks.
+    watchdog_time = (test_name == "chain" ? 110000 : (test_name == "exit_flood" ? 60000 : 30000))
+                  * (core_period > ctrl_period / 2.0 ? core_period : ctrl_period / 2.0);
     fork
       run_core_clock();
       run_ctrl_clock();
@@ -2372,6 +2503,11 @@ module ogu_tb;
     read_identity();
     case (test_name)
       "smoke": test_smoke();
+      "cases": begin
+        test_smoke();
+        test_case_run("edges", 60);
+        test_reload();
+      end
       "workload": if (seed == 2) test_workload_two_frames(); else test_workload_throughput();
       "hits": begin
         test_case_run("hits", 60);
@@ -2385,6 +2521,7 @@ module ogu_tb;
       "axi": test_axi();
       "chain": test_chain();
       "reload": test_reload();
+      "drift": test_drift();
       default: fatal({"unknown test ", test_name});
     endcase
     expect_no_results(100, "the last step");

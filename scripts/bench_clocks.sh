@@ -1,0 +1,71 @@
+#!/usr/bin/env bash
+# Testbench runs at other clock settings
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+work=${BENCH_CLOCKS_DIR:-build/checks/bench_clocks}
+jobs=${BENCH_CLOCKS_JOBS:-8}
+tests=${BENCH_CLOCKS_TESTS:-"smoke workload hits edges exit_flood core_reset ctrl_reset joint_reset axi chain reload drift"}
+seeds=${BENCH_CLOCKS_SEEDS:-"1 2 3"}
+
+# core_clk and ctrl_clk periods in ns: the whole ratio, slow drifts both ways, the 1.25 GHz grade, and far ratios
+clocks=${BENCH_CLOCKS:-"0.889/1.778 0.889/1.779 0.889/1.777 0.800/1.778 0.889/1.200 0.889/0.900 0.889/2.500 0.889/3.300 0.700/1.778 1.100/1.778"}
+mkdir -p "$work/logs"
+echo "bench_clocks: tests $tests"
+echo "bench_clocks: clocks $clocks, seeds $seeds, work in $work"
+
+# Build the testbench as the sign-off command does, with the project's own SRAM and clock gate models
+sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") || {
+  echo "FAIL bench_clocks setup: design.json cannot be read"
+  exit 1
+}
+if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module ogu_tb \
+    -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I. \
+    sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/icg_model.v $sources tb/ogu_tb.sv > "$work/build.log" 2>&1 ||
+   ! make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$work/build.log" 2>&1; then
+  tail -20 "$work/build.log"
+  echo "FAIL bench_clocks setup: Verilator did not build the testbench, see $work/build.log"
+  exit 1
+fi
+echo "bench_clocks: testbench built"
+
+# List the runs
+# The drift test fails at once where the clocks keep one phase, so it runs only where they drift.
+runs=()
+for setting in $clocks; do
+  core=${setting%/*}
+  ctrl=${setting#*/}
+  whole=$(python3 -c "r = $ctrl / $core; print(int(abs(r - round(r)) * $core < 0.0005))")
+  for test in $tests; do
+    if [ "$test" = drift ] && [ "$whole" = 1 ]; then
+      continue
+    fi
+    for seed in $seeds; do
+      runs+=("$test $core $ctrl $seed")
+    done
+  done
+done
+echo "bench_clocks: ${#runs[@]} runs"
+
+# Run them side by side, each with a time-out
+printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -L 1 sh -c '
+  log="$0/logs/$1_$2_$3_$4.log"
+  timeout 600 "$0/obj/bench" +verilator+seed+$4 +test=$1 +seed=$4 +period_ns=$2 +ctrl_period_ns=$3 > "$log" 2>&1
+  if tail -n 20 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL\|^ERROR\|%Error" "$log"; then
+    echo "PASS $1 core $2 ctrl $3 seed $4"
+  else
+    echo "FAIL $1 core $2 ctrl $3 seed $4, see $log"
+  fi' "$work" > "$work/results.txt" 2>&1
+
+# Report every failure and the totals
+passed=$(grep -c '^PASS' "$work/results.txt")
+failed=$(grep -c '^FAIL' "$work/results.txt")
+grep '^FAIL' "$work/results.txt"
+echo "bench_clocks: $passed passed, $failed failed of ${#runs[@]}"
+if [ "$failed" -ne 0 ] || [ "$passed" -ne "${#runs[@]}" ]; then
+  echo "FAIL bench_clocks"
+  exit 1
+fi
+echo "PASS bench_clocks"
