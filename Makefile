@@ -16,7 +16,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
-.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early cases prior-table picture picture-routed clean FORCE
+.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early ci-early-pair cases prior-table picture picture-routed clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -173,17 +173,21 @@ ci-flow: check
 
 # Continuous integration
 # Function first, because it needs no layout; then the flow through global placement and the early sign-off on it.
+# The pair's early sign-off reads its netlist, with the macro as a black box, because CI builds no hand-off package.
 # The goals wait for make signoff, because the outline goal is measured on the routed layout.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flow ci-early ci-early-pair
 
 ci-function: sram-views
 	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
 ci-early: $(BUILD)/4_place.odb sram-views
 	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+
+ci-early-pair: build/ogu_pair_early/synth.v
+	$(SIGNOFF) run signoff/ogu_pair.toml --early $< --out build/signoff/ci-early-pair -j $(SIGNOFF_CORES)
 
 # Sign-off of both levels
 # The sign-off command and the project's own checks run one after another, each with its own output folder.

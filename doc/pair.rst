@@ -171,6 +171,14 @@ The flat timing of the pair runs with ``make pair-flat-timing`` once both
 sign-off runs have written their netlists and extractions; it reads both
 levels' final netlists and SPEF and times the pair at SS and FF.
 
+CI builds no package, so ``make ci-early-pair`` synthesises the pair with
+``OGU_RTL`` set, which reads each ``ogu`` as a black box with the ports of its
+RTL, into ``build/ogu_pair_early/synth.v``. It then runs
+``signoff run signoff/ogu_pair.toml --early`` on that netlist, which holds the
+pair's constraints to its limits in both modes. Where the package is missing,
+the early run has no Liberty for the macro and does not judge the paths into
+and out of it.
+
 The macro's abstract blocks every layer that the macro uses over its whole
 area, its pins included. With a gap of one spacing cut around each pin, the
 router found no access point for ``core_clk``, a 24 by 84 nm pin on M5 at the

@@ -98,3 +98,14 @@ $(PAIR_BUILD)/final.gds: $(PAIR_BUILD)/klayout.lyt
 		-rd in_files="$(OGU_GDS) $(foreach flavour,L R SL,$(PAIR_PLATFORM)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)" \
 		-rd seal_file="" -rd out_file=$@ -rd tech_file=$(PAIR_BUILD)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py,7_gds)
+
+# Synthesize the pair for the early run in CI
+# The macro is a black box with its RTL's ports, so this netlist has its own folder.
+PAIR_EARLY_BUILD := build/ogu_pair_early
+
+$(PAIR_EARLY_BUILD)/hash/synth: $(RTL) rtl/ogu_pair.sv flow/pair/synth.tcl flow/pair/settings.tcl FORCE
+	$(stamp)
+
+$(PAIR_EARLY_BUILD)/synth.v: $(PAIR_EARLY_BUILD)/hash/synth
+	@mkdir -p $(PAIR_EARLY_BUILD)/logs
+	OGU_RTL="$(RTL)" $(YOSYS) -c flow/pair/synth.tcl 2>&1 | tee $(PAIR_EARLY_BUILD)/logs/1_synth.log

@@ -99,8 +99,13 @@ make ci
 
 It runs `signoff run signoff/ogu.toml --only lock,design,bench,coverage,mutants`, the
 flow through global placement with the floorplan check, and the early sign-off
-run on the placed database. The goals are judged by `make signoff`, because
-the outline goal is measured on the routed layout. Other targets:
+run on the placed database. CI builds no hand-off package, so it synthesises
+`ogu_pair` with each `ogu` as a black box that has the ports of its RTL
+(`build/ogu_pair_early/synth.v`) and runs the pair's early sign-off on that
+netlist. `make ci-early-pair` runs this part alone. Without the macro's
+Liberty, the pair's early run does not judge the paths into and out of the
+macros. The goals are judged by `make signoff`, because the outline goal is
+measured on the routed layout. Other targets:
 
 | Target | Result |
 |---|---|
