@@ -68,7 +68,9 @@
       "+test=axi",
       "+test=resets",
       "+test=prior",
-      "+test=exits"
+      "+test=exits",
+      "+test=drift +ctrl_period_ns=1.779",
+      "+test=resets +period_ns=0.800"
     ]
   },
   "spec": "doc/interface.rst",

@@ -55,6 +55,7 @@ module ogu_pair_tb;
   localparam int AXI_TIMEOUT = 64;
   localparam int SNAPSHOT_WAIT = 48;
   localparam int RESULT_TIMEOUT = 8000;
+  localparam int SWEEP_CYCLES = 128;
 
   typedef struct packed {
     logic valid;
@@ -217,6 +218,15 @@ module ogu_pair_tb;
 
   function automatic longint core_edge_now();
     return longint'($floor(($realtime - core_start) / core_period + 0.5)) + 1;
+  endfunction
+
+  // number of the last edge at or before now
+  function automatic longint core_edges_passed();
+    return longint'($floor(($realtime - core_start) / core_period + 0.001)) + 1;
+  endfunction
+
+  function automatic longint ctrl_edges_passed();
+    return longint'($floor(($realtime - ctrl_start) / ctrl_period + 0.001)) + 1;
   endfunction
 
   task automatic run_clock(input real start, input real period, input bit core);
@@ -420,6 +430,8 @@ module ogu_pair_tb;
     bready[port] = 1'b0;
   endtask
 
+  longint read_taken_edges [2] = '{0, 0};
+
   task automatic axi_read(input int port, input logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
     int waited;
     waited = 0;
@@ -432,6 +444,7 @@ module ogu_pair_tb;
       @(posedge ctrl_clk);
       if (++waited > AXI_TIMEOUT) fatal($sformatf("s%0d: read of %h not taken", port, address));
     end while (!arready[port]);
+    read_taken_edges[port] = ctrl_edges_passed();
     #(drive_delay);
     arvalid[port] = 1'b0;
 
@@ -467,21 +480,58 @@ module ogu_pair_tb;
   endtask
 
   // Check that no port is ready in a control reset and for two edges after it.
-  logic ctrl_reset_history [0:3] = '{1'b0, 1'b0, 1'b0, 1'b0};
+  // A ctrl_clk edge at the very time that ctrl_rst_n changes may fall on
+  // either side of the change, so the check leaves it out of the reset.
+  real ctrl_fall_time = 0.0;
+  real ctrl_rise_time = -1.0;
   longint ctrl_edges = 0;
 
+  function automatic void drive_ctrl_reset(input logic level);
+    if (level) ctrl_rise_time = $realtime;
+    else ctrl_fall_time = $realtime;
+    ctrl_rst_n = level;
+  endfunction
+
   initial begin : axi_monitor
+    longint since_rise;
+    bit held;
     forever begin
       @(posedge ctrl_clk);
       ctrl_edges++;
-      ctrl_reset_history[int'(ctrl_edges % 4)] = ctrl_rst_n;
       if (ctrl_edges < 6) continue;
-      if (!ctrl_rst_n || !ctrl_reset_history[int'((ctrl_edges - 1) % 4)] || !ctrl_reset_history[int'((ctrl_edges - 2) % 4)])
+      since_rise = longint'($floor(($realtime - ctrl_rise_time) / ctrl_period + 0.001)) + 1;
+      held = ctrl_rst_n ? since_rise <= 2 : ctrl_fall_time < $realtime;
+      if (held)
         for (int port = 0; port < 2; port++)
           if (awready[port] !== 1'b0 || wready[port] !== 1'b0 || arready[port] !== 1'b0)
             fail($sformatf("s%0d: ready high at ctrl edge %0d, in or just after a control reset", port, ctrl_edges));
     end
   end
+
+  // snapshots
+
+  real sweep_end_time = 0.0;
+
+  // The sweep after a core reset ends at the 131st core_clk edge after the pin rises.
+  function automatic void release_core_reset();
+    core_rst_n = 1'b1;
+    sweep_end_time = $realtime + (SWEEP_CYCLES + 3) * core_period;
+  endfunction
+
+  task automatic wait_sweep_seen();
+    while ($realtime < sweep_end_time + 10.0 * core_period + 14.0 * ctrl_period) @(posedge ctrl_clk);
+  endtask
+
+  // Wait until a snapshot shows the state at the call and the end of any
+  // sweep. A change in the core reaches the snapshot within one handshake
+  // round and one crossing, about 8 core_clk and 11 ctrl_clk cycles.
+  task automatic wait_snapshot();
+    longint call_core_edge;
+    call_core_edge = core_edges_passed();
+    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    while (core_edges_passed() < call_core_edge + SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    wait_sweep_seen();
+  endtask
 
   // parameters and apply
 
@@ -658,7 +708,7 @@ module ogu_pair_tb;
   // Check the status registers of each instance against its last status beat
   task automatic check_status_registers();
     logic [31:0] value;
-    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    wait_snapshot();
     for (int port = 0; port < 2; port++) begin
       expect_register(port, ADDRESS_FRAME_COUNT, {16'b0, seen_status[port][15:0]}, "FRAME_COUNT");
       expect_register(port, ADDRESS_LOADED_COUNT, {19'b0, seen_status[port][28:16]}, "LOADED_COUNT");
@@ -795,13 +845,65 @@ module ogu_pair_tb;
 
   // resets
 
+  longint ctrl_release_edge = 0;
+
+  // Wait until a reset that fell after the given edges has been held for the
+  // minimum number of edges of both clocks.
+  task automatic hold_reset_on_core(input longint core_fall_edge, input longint ctrl_fall_edge);
+    while (core_edges_passed() < core_fall_edge + CORE_RESET_CYCLES || ctrl_edges_passed() < ctrl_fall_edge + CTRL_RESET_CYCLES)
+      @(posedge core_clk);
+  endtask
+
+  task automatic hold_reset_on_ctrl(input longint core_fall_edge, input longint ctrl_fall_edge);
+    while (ctrl_edges_passed() < ctrl_fall_edge + CTRL_RESET_CYCLES || core_edges_passed() < core_fall_edge + CORE_RESET_CYCLES)
+      @(posedge ctrl_clk);
+  endtask
+
+  // Queue the beats for the second and third core_clk edges after a release
+  // in the background, so that a read can meet the third ctrl_clk edge.
+  bit release_beats_pending = 1'b0;
+
+  task automatic queue_after_release(input beat_t dropped_beat, input beat_t first_beat);
+    release_beats_pending = 1'b1;
+    fork
+      begin
+        @(posedge core_clk);
+        void'(queue_raw(dropped_beat));
+        @(posedge core_clk);
+        void'(queue_raw(first_beat));
+        release_beats_pending = 1'b0;
+      end
+    join_none
+  endtask
+
+  // Present a read on both ports so that it is valid at the third ctrl_clk
+  // edge after the release, the first edge at which a request is taken.
+  task automatic read_after_ctrl_release(input logic [11:0] address, input logic [31:0] expected, input string label);
+    logic [31:0] values [2];
+    logic [1:0] responses [2];
+    if (ctrl_edges_passed() > ctrl_release_edge) fatal({label, ": the first read after the control reset comes too late"});
+    while (ctrl_edges_passed() < ctrl_release_edge) @(posedge ctrl_clk);
+    fork
+      axi_read(0, address, values[0], responses[0]);
+      axi_read(1, address, values[1], responses[1]);
+    join
+    for (int port = 0; port < 2; port++) begin
+      if (responses[port] !== OKAY || values[port] !== expected)
+        fail($sformatf("s%0d: first %s read after the control reset returned %h (%b)", port, label, values[port], responses[port]));
+      if (read_taken_edges[port] != ctrl_release_edge + 2)
+        fail($sformatf("s%0d: first %s read after the control reset taken at ctrl edge %0d after the release, not 3", port, label,
+                       read_taken_edges[port] - ctrl_release_edge + 1));
+    end
+  endtask
+
   task automatic power_on();
     core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
     repeat (24) @(posedge core_clk);
+    hold_reset_on_core(0, 0);
     #(drive_delay);
-    core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    release_core_reset();
+    drive_ctrl_reset(1'b1);
     repeat (8) @(posedge core_clk);
   endtask
 
@@ -885,7 +987,7 @@ module ogu_pair_tb;
     void'(queue_beat(1, KIND_PARTICLES, random_data()));
     void'(queue_beat(1, KIND_PARTICLES, random_data()));
     wait_queue_empty();
-    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    wait_snapshot();
     expect_register(0, ADDRESS_ERRORS, {27'b0, ERROR_UNKNOWN_KIND}, "ERRORS");
     expect_register(1, ADDRESS_ERRORS, {27'b0, ERROR_PARTICLES}, "ERRORS");
     expect_register(0, ADDRESS_LOADED_COUNT, 32'd0, "LOADED_COUNT");
@@ -898,7 +1000,7 @@ module ogu_pair_tb;
       write_register(port, ADDRESS_CONTROL, 32'h3);
       wait_apply_done(port);
     end
-    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    wait_snapshot();
     for (int port = 0; port < 2; port++) expect_register(port, ADDRESS_ERRORS, 32'd0, "ERRORS after CLEAR_ERRORS");
   endtask
 
@@ -940,6 +1042,7 @@ module ogu_pair_tb;
     if (response !== SLVERR || value !== 32'h0) fail($sformatf("s%0d: read of 0FC returned %h (%b)", port, value, response));
     write_register(port, ADDRESS_CONTROL, 32'h1);
     wait_apply_done(port);
+    wait_sweep_seen();
     expect_register(port, ADDRESS_PHASE, {29'b0, PHASE_IDLE}, "PHASE");
     note($sformatf("s%0d: parameters, byte strobes, errors and apply checked", port));
   endtask
@@ -953,9 +1056,8 @@ module ogu_pair_tb;
 
   task automatic test_resets();
     logic [31:0] value;
-    logic [31:0] values [2];
     logic [1:0] response;
-    logic [1:0] responses [2];
+    longint fall_edges [2];
 
     // core reset alone, long enough to read its state
     note("core reset alone while both tiles load");
@@ -965,6 +1067,8 @@ module ogu_pair_tb;
     repeat (150) @(posedge core_clk);
     #(drive_delay);
     core_rst_n = 1'b0;
+    fall_edges[0] = core_edges_passed();
+    fall_edges[1] = ctrl_edges_passed();
     forget_core_state();
     repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
     for (int port = 0; port < 2; port++) begin
@@ -974,52 +1078,47 @@ module ogu_pair_tb;
       if (response !== SLVERR) fail($sformatf("s%0d: apply in a core reset answered %b", port, response));
     end
     @(posedge core_clk);
+    hold_reset_on_core(fall_edges[0], fall_edges[1]);
     #(drive_delay);
-    core_rst_n = 1'b1;
-    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    release_core_reset();
+    wait_snapshot();
     for (int port = 0; port < 2; port++) begin
       expect_register(port, ADDRESS_STATUS, STATUS_SNAPSHOT_VALID, "STATUS after the core reset");
       expect_register(port, ADDRESS_LOADED_COUNT, 32'd0, "LOADED_COUNT after the core reset");
     end
 
     // core reset of the least length, then beats at the second and third edges after it
-    note("core reset of 16 cycles; particles sampled at the second edge are dropped, at the third taken");
+    note("shortest core reset; particles sampled at the second edge are dropped, at the third taken");
     load_cases();
     repeat (60) @(posedge core_clk);
     #(drive_delay);
     core_rst_n = 1'b0;
     forget_core_state();
-    repeat (CORE_RESET_CYCLES) @(posedge core_clk);
+    hold_reset_on_core(core_edges_passed(), ctrl_edges_passed());
     #(drive_delay);
-    core_rst_n = 1'b1;
+    release_core_reset();
     @(posedge core_clk);
     void'(queue_beat(0, KIND_PARTICLES, random_data()));
     void'(queue_beat(0, KIND_PARTICLES, random_data()));
     void'(queue_beat(1, KIND_PARTICLES, random_data()));
     wait_queue_empty();
-    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    wait_snapshot();
     expect_register(0, ADDRESS_LOADED_COUNT, 32'd4, "LOADED_COUNT after beats at edges 2 and 3");
     expect_register(1, ADDRESS_LOADED_COUNT, 32'd4, "LOADED_COUNT after a beat at edge 4");
 
     // control reset alone, with a read presented at the third edge after it
-    note("control reset of 8 cycles; the core keeps its particles");
+    note("shortest control reset; the core keeps its particles");
     write_register(0, ADDRESS_INTERVAL, 32'h33);
     write_register(1, ADDRESS_INTERVAL, 32'h44);
     @(posedge ctrl_clk);
     #(drive_delay);
-    ctrl_rst_n = 1'b0;
-    repeat (CTRL_RESET_CYCLES) @(posedge ctrl_clk);
+    drive_ctrl_reset(1'b0);
+    hold_reset_on_ctrl(core_edges_passed(), ctrl_edges_passed());
     #(drive_delay);
-    ctrl_rst_n = 1'b1;
-    @(posedge ctrl_clk);
-    fork
-      axi_read(0, ADDRESS_INTERVAL, values[0], responses[0]);
-      axi_read(1, ADDRESS_INTERVAL, values[1], responses[1]);
-    join
-    for (int port = 0; port < 2; port++)
-      if (responses[port] !== OKAY || values[port] !== RESET_PARAMETERS[0])
-        fail($sformatf("s%0d: first INTERVAL read after the control reset returned %h (%b)", port, values[port], responses[port]));
-    repeat (SNAPSHOT_WAIT) @(posedge ctrl_clk);
+    drive_ctrl_reset(1'b1);
+    ctrl_release_edge = ctrl_edges_passed() + 1;
+    read_after_ctrl_release(ADDRESS_INTERVAL, RESET_PARAMETERS[0], "INTERVAL");
+    wait_snapshot();
     for (int port = 0; port < 2; port++) begin
       expect_register(port, ADDRESS_STATUS, STATUS_SNAPSHOT_VALID, "STATUS after the control reset");
       expect_register(port, ADDRESS_LOADED_COUNT, 32'd4, "LOADED_COUNT after the control reset");
@@ -1030,7 +1129,9 @@ module ogu_pair_tb;
     @(posedge core_clk);
     #(drive_delay);
     core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
+    fall_edges[0] = core_edges_passed();
+    fall_edges[1] = ctrl_edges_passed();
     forget_core_state();
     // Bypass the synchronisers for part of the reset, which must hold the chain in reset as well.
     test_mode = 1'b1;
@@ -1038,10 +1139,247 @@ module ogu_pair_tb;
     #(drive_delay);
     test_mode = 1'b0;
     repeat (CORE_RESET_CYCLES / 2) @(posedge core_clk);
+    hold_reset_on_core(fall_edges[0], fall_edges[1]);
     #(drive_delay);
-    core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    release_core_reset();
+    drive_ctrl_reset(1'b1);
     read_identity();
+    run_cases("smoke", "reload_b");
+  endtask
+
+  // phase drift
+
+  // Queue particle beats for random instances, then let some of them stream.
+  task automatic start_particle_traffic(output int beats [2]);
+    int member;
+    beats = '{0, 0};
+    repeat (4 + random_below(28)) begin
+      member = random_below(2);
+      void'(queue_beat(member, KIND_PARTICLES, random_data()));
+      beats[member]++;
+    end
+    repeat (random_below(40)) @(posedge core_clk);
+  endtask
+
+  function automatic beat_t particle_beat(input int member);
+    beat_t beat;
+    beat.valid = 1'b1;
+    beat.tag = {3'(member), 1'b0, KIND_PARTICLES};
+    beat.data = random_data();
+    return beat;
+  endfunction
+
+  task automatic write_both(input logic [11:0] address, input logic [31:0] data [2]);
+    fork
+      write_register(0, address, data[0]);
+      write_register(1, address, data[1]);
+    join
+  endtask
+
+  task automatic check_drift_state(input int loaded [2], input logic [4:0] errors, input string label);
+    wait_snapshot();
+    for (int port = 0; port < 2; port++) begin
+      expect_register(port, ADDRESS_STATUS, STATUS_SNAPSHOT_VALID, {"STATUS ", label});
+      expect_register(port, ADDRESS_PHASE, {29'b0, PHASE_IDLE}, {"PHASE ", label});
+      expect_register(port, ADDRESS_FRAME_COUNT, 32'd0, {"FRAME_COUNT ", label});
+      expect_register(port, ADDRESS_LOADED_COUNT, 32'(loaded[port]), {"LOADED_COUNT ", label});
+      expect_register(port, ADDRESS_EVIDENCE_COUNT, 32'd0, {"EVIDENCE_COUNT ", label});
+      expect_register(port, ADDRESS_ERRORS, {27'b0, errors}, {"ERRORS ", label});
+    end
+  endtask
+
+  // Both resets of the least length in mid traffic. The beat sampled at the
+  // second core_clk edge after the release is dropped by u_west, whichever
+  // instance it is for.
+  task automatic drift_joint_reset(inout int loaded [2]);
+    logic [31:0] intervals [2];
+    int beats [2];
+    int member;
+    note("both resets in mid traffic, then a read at the third ctrl_clk edge");
+    for (int port = 0; port < 2; port++) intervals[port] = 32'h20 + 32'(random_below(200));
+    write_both(ADDRESS_INTERVAL, intervals);
+    start_particle_traffic(beats);
+
+    // reset both domains
+    @(posedge core_clk);
+    #(drive_delay);
+    core_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
+    forget_core_state();
+    hold_reset_on_core(core_edges_passed(), ctrl_edges_passed());
+    #(drive_delay);
+    release_core_reset();
+    drive_ctrl_reset(1'b1);
+    ctrl_release_edge = ctrl_edges_passed() + 1;
+
+    // first accesses on both sides
+    member = random_below(2);
+    queue_after_release(particle_beat(random_below(2)), particle_beat(member));
+    read_after_ctrl_release(ADDRESS_INTERVAL, RESET_PARAMETERS[0], "INTERVAL");
+    wait (!release_beats_pending);
+    wait_queue_empty();
+    loaded = '{0, 0};
+    loaded[member] = 4;
+    check_drift_state(loaded, 5'b0, "after both resets");
+  endtask
+
+  // Core reset of the least length in mid traffic. A STATUS read and an apply
+  // on each port fall inside it, from the third ctrl_clk edge after the fall.
+  task automatic drift_core_reset(inout int loaded [2]);
+    logic [31:0] values [2];
+    logic [1:0] read_responses [2];
+    logic [1:0] write_responses [2];
+    longint fall_edges [2];
+    int beats [2];
+    int member;
+    note("core reset in mid traffic, with a STATUS read and an apply inside it");
+    start_particle_traffic(beats);
+    member = random_below(2);
+
+    // reset the core and meet it from the control side
+    @(posedge core_clk);
+    #(drive_delay);
+    core_rst_n = 1'b0;
+    forget_core_state();
+    fall_edges[0] = core_edges_passed();
+    fall_edges[1] = ctrl_edges_passed();
+    fork
+      begin
+        hold_reset_on_core(fall_edges[0], fall_edges[1]);
+        #(drive_delay);
+        release_core_reset();
+        @(posedge core_clk);
+        void'(queue_raw(particle_beat(random_below(2))));
+        @(posedge core_clk);
+        void'(queue_raw(particle_beat(member)));
+      end
+      begin
+        while (ctrl_edges_passed() < fall_edges[1] + 3) @(posedge ctrl_clk);
+        fork
+          axi_read(0, ADDRESS_STATUS, values[0], read_responses[0]);
+          axi_read(1, ADDRESS_STATUS, values[1], read_responses[1]);
+          axi_write(0, ADDRESS_CONTROL, 32'h1, 4'hF, write_responses[0]);
+          axi_write(1, ADDRESS_CONTROL, 32'h1, 4'hF, write_responses[1]);
+        join
+      end
+    join
+    for (int port = 0; port < 2; port++) begin
+      if (read_responses[port] !== OKAY || values[port] !== (STATUS_CORE_RESET | STATUS_SNAPSHOT_VALID))
+        fail($sformatf("s%0d: STATUS reads %h (%b) in a core reset", port, values[port], read_responses[port]));
+      if (write_responses[port] !== SLVERR)
+        fail($sformatf("s%0d: apply in a core reset answered %b", port, write_responses[port]));
+    end
+
+    wait_queue_empty();
+    loaded = '{0, 0};
+    loaded[member] = 4;
+    check_drift_state(loaded, 5'b0, "after the core reset");
+  endtask
+
+  // Control reset of the least length while particle beats stream, which the
+  // core must take and keep.
+  task automatic drift_ctrl_reset(inout int loaded [2]);
+    logic [31:0] intervals [2];
+    int beats [2];
+    note("control reset while particles stream, then a read at the third ctrl_clk edge");
+    for (int port = 0; port < 2; port++) intervals[port] = 32'h20 + 32'(random_below(200));
+    write_both(ADDRESS_INTERVAL, intervals);
+    start_particle_traffic(beats);
+
+    // reset the control side
+    @(posedge ctrl_clk);
+    #(drive_delay);
+    drive_ctrl_reset(1'b0);
+    hold_reset_on_ctrl(core_edges_passed(), ctrl_edges_passed());
+    #(drive_delay);
+    drive_ctrl_reset(1'b1);
+    ctrl_release_edge = ctrl_edges_passed() + 1;
+
+    // registers back at their reset values, core state kept
+    read_after_ctrl_release(ADDRESS_INTERVAL, RESET_PARAMETERS[0], "INTERVAL");
+    for (int port = 0; port < 2; port++)
+      for (int index = 0; index < 9; index++)
+        expect_register(port, ADDRESS_INTERVAL + 12'(4 * index), RESET_PARAMETERS[index],
+                        $sformatf("parameter %0d after the control reset", index));
+    wait_queue_empty();
+    for (int member = 0; member < 2; member++) loaded[member] += 4 * beats[member];
+    check_drift_state(loaded, 5'b0, "after the control reset");
+  endtask
+
+  // Apply a particle limit one beat above the loaded count and send two beats
+  // to each instance, so that only the first is taken once the core holds the apply.
+  task automatic drift_apply(inout int loaded [2]);
+    logic [31:0] values [2][9];
+    note("apply of a particle limit one beat above the loaded count");
+    for (int port = 0; port < 2; port++) begin
+      for (int index = 0; index < 9; index++) values[port][index] = random_word() & PARAMETER_MASKS[index];
+      values[port][3] = 32'(loaded[port] + 4);
+    end
+    fork
+      apply_parameters(0, values[0]);
+      apply_parameters(1, values[1]);
+    join
+    for (int port = 0; port < 2; port++)
+      for (int index = 0; index < 9; index++)
+        expect_register(port, ADDRESS_INTERVAL + 12'(4 * index), values[port][index], $sformatf("parameter %0d after the apply", index));
+
+    // send two beats to each instance
+    for (int beat = 0; beat < 2; beat++)
+      for (int member = 0; member < 2; member++) void'(queue_beat(member, KIND_PARTICLES, random_data()));
+    wait_queue_empty();
+    for (int member = 0; member < 2; member++) loaded[member] += 4;
+    check_drift_state(loaded, ERROR_PARTICLES, "after the apply");
+  endtask
+
+  // Repeat resets, applies and snapshots until the ctrl_clk edges have moved
+  // through two core_clk periods against the core edges, then run a frame on
+  // each instance.
+  task automatic test_drift();
+    real slip;
+    real moved;
+    longint first_ctrl_edge;
+    int steps;
+    int loaded [2];
+
+    // phase moved by each ctrl_clk cycle
+    slip = ctrl_period - core_period * $floor(ctrl_period / core_period + 0.5);
+    if (slip < 0.0) slip = -slip;
+    if (slip < 0.0005) begin
+      fatal("the clocks hold one phase, so there is no drift to sweep");
+      return;
+    end
+    note($sformatf("ctrl_clk edges move %0.3f ns a cycle against core_clk", slip));
+
+    // rotate through the crossings until the phase has swept two core periods
+    first_ctrl_edge = ctrl_edges_passed();
+    steps = 0;
+    moved = 0.0;
+    loaded = '{0, 0};
+    while (moved < 2.0 * core_period || steps < 8) begin
+      case (steps % 4)
+        0: drift_joint_reset(loaded);
+        1: drift_core_reset(loaded);
+        2: drift_ctrl_reset(loaded);
+        default: drift_apply(loaded);
+      endcase
+      steps++;
+      moved = real'(ctrl_edges_passed() - first_ctrl_edge) * slip;
+    end
+    note($sformatf("%0d steps moved the phase by %0.3f ns, %0.2f core periods", steps, moved, moved / core_period));
+
+    // clear the errors, then a frame on each instance
+    fork
+      begin
+        write_register(0, ADDRESS_CONTROL, 32'h3);
+        wait_apply_done(0);
+      end
+      begin
+        write_register(1, ADDRESS_CONTROL, 32'h3);
+        wait_apply_done(1);
+      end
+    join
+    wait_snapshot();
+    for (int port = 0; port < 2; port++) expect_register(port, ADDRESS_ERRORS, 32'd0, "ERRORS after CLEAR_ERRORS");
     run_cases("smoke", "reload_b");
   endtask
 
@@ -1051,9 +1389,11 @@ module ogu_pair_tb;
     real watchdog_time;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // A run may give its own core period ahead of the one that sign-off appends, because $value$plusargs returns the first match.
     void'($value$plusargs("period_ns=%f", core_period));
+    void'($value$plusargs("ctrl_period_ns=%f", ctrl_period));
     core_period = $floor(core_period * 1000.0 + 0.5) / 1000.0;
-    ctrl_period = 2.0 * core_period;
+    ctrl_period = $floor(ctrl_period * 1000.0 + 0.5) / 1000.0;
     ctrl_start = core_start + 0.3 * core_period;
     random_state = (seed * 32'h9E3779B9) ^ 32'h5DEECE66;
     for (int index = 0; index < test_name.len(); index++) random_state = random_state * 31 + 32'(test_name[index]);
@@ -1061,7 +1401,9 @@ module ogu_pair_tb;
     $display("[%s] seed %0d, core_clk %0.3f ns, ctrl_clk %0.3f ns", test_name, seed, core_period, ctrl_period);
 
     // start the clocks and the watchdog
-    watchdog_time = 60000 * core_period;
+    // The watchdog counts in the longer of a core period and half a control
+    // period, because every test mixes work on both clocks.
+    watchdog_time = 60000 * (core_period > ctrl_period / 2.0 ? core_period : ctrl_period / 2.0);
     fork
       run_clock(core_start, core_period, 1'b1);
       run_clock(ctrl_start, ctrl_period, 1'b0);
@@ -1081,6 +1423,7 @@ module ogu_pair_tb;
       "resets": test_resets();
       "prior": test_prior();
       "exits": test_exits();
+      "drift": test_drift();
       default: fatal({"unknown test ", test_name});
     endcase
     expect_no_results("the last step");
