@@ -4,15 +4,31 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-work=${BENCH_CLOCKS_DIR:-build/checks/bench_clocks}
+# Pick the testbench
+top=${1:-ogu_tb}
+case $top in
+  ogu_tb)
+    default_tests="smoke workload hits edges exit_flood core_reset ctrl_reset joint_reset axi chain reload drift"
+    extra_sources=""
+    ;;
+  ogu_pair_tb)
+    default_tests="smoke workload chain axi resets prior exits drift"
+    extra_sources="rtl/ogu_pair.sv"
+    ;;
+  *)
+    echo "FAIL bench_clocks setup: no testbench $top"
+    exit 1
+    ;;
+esac
+work=${BENCH_CLOCKS_DIR:-build/checks/bench_clocks}/$top
 jobs=${BENCH_CLOCKS_JOBS:-8}
-tests=${BENCH_CLOCKS_TESTS:-"smoke workload hits edges exit_flood core_reset ctrl_reset joint_reset axi chain reload drift"}
+tests=${BENCH_CLOCKS_TESTS:-$default_tests}
 seeds=${BENCH_CLOCKS_SEEDS:-"1 2 3"}
 
 # core_clk and ctrl_clk periods in ns: the whole ratio, slow drifts both ways, the 1.25 GHz grade, and far ratios
 clocks=${BENCH_CLOCKS:-"0.889/1.778 0.889/1.779 0.889/1.777 0.800/1.778 0.889/1.200 0.889/0.900 0.889/2.500 0.889/3.300 0.700/1.778 1.100/1.778"}
 mkdir -p "$work/logs"
-echo "bench_clocks: tests $tests"
+echo "bench_clocks: $top, tests $tests"
 echo "bench_clocks: clocks $clocks, seeds $seeds, work in $work"
 
 # Build the testbench as the sign-off command does, with the project's own SRAM and clock gate models
@@ -21,15 +37,15 @@ sources=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))
   exit 1
 }
 if ! verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-    -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module ogu_tb \
+    -Wno-TIMESCALEMOD -Wno-ZERODLY --Mdir "$work/obj" --cc --main --exe --prefix Vbench --top-module $top \
     -o bench --x-initial unique --x-assign unique --output-groups 4 --output-split-cfuncs 1000 -Itb -Irtl -I. \
-    sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/icg_model.v $sources tb/ogu_tb.sv > "$work/build.log" 2>&1 ||
+    sim/fakeram_256x128.v sim/fakeregfile_128x64.v sim/icg_model.v $sources $extra_sources tb/$top.sv > "$work/build.log" 2>&1 ||
    ! make -s -C "$work/obj" -f Vbench.mk -j "$jobs" OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
   echo "FAIL bench_clocks setup: Verilator did not build the testbench, see $work/build.log"
   exit 1
 fi
-echo "bench_clocks: testbench built"
+echo "bench_clocks: $top built"
 
 # List the runs
 # The drift test fails at once where the clocks keep one phase, so it runs only where they drift.
@@ -63,9 +79,9 @@ printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -L 1 sh -c '
 passed=$(grep -c '^PASS' "$work/results.txt")
 failed=$(grep -c '^FAIL' "$work/results.txt")
 grep '^FAIL' "$work/results.txt"
-echo "bench_clocks: $passed passed, $failed failed of ${#runs[@]}"
+echo "bench_clocks: $top, $passed passed, $failed failed of ${#runs[@]}"
 if [ "$failed" -ne 0 ] || [ "$passed" -ne "${#runs[@]}" ]; then
-  echo "FAIL bench_clocks"
+  echo "FAIL bench_clocks $top"
   exit 1
 fi
-echo "PASS bench_clocks"
+echo "PASS bench_clocks $top"

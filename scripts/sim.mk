@@ -16,7 +16,8 @@ scan-flush: $(FLUSH_NETLIST) $(SCAN_REPORT)
 reset-four-state:
 	RESET_FOUR_STATE_DIR=$(CHECKS_DIR)/reset_four_state scripts/reset_four_state.sh $(RESET_RTL)
 
-# Run every test at other clock ratios, drifting ones included
+# Run every test of both testbenches at other clock ratios, drifting ones included
 .PHONY: bench-clocks
 bench-clocks:
-	BENCH_CLOCKS_DIR=$(CHECKS_DIR)/bench_clocks scripts/bench_clocks.sh
+	BENCH_CLOCKS_DIR=$(CHECKS_DIR)/bench_clocks scripts/bench_clocks.sh ogu_tb
+	BENCH_CLOCKS_DIR=$(CHECKS_DIR)/bench_clocks scripts/bench_clocks.sh ogu_pair_tb

@@ -669,7 +669,10 @@ module ogu_tb;
   endtask
 
   // monitor state
-  logic ctrl_reset_history [0:3];
+  // A ctrl_clk edge at the very time that ctrl_rst_n changes may fall on
+  // either side of the change, so the check leaves it out of the reset.
+  real ctrl_fall_time = 0.0;
+  real ctrl_rise_time = -1.0;
   int write_addresses = 0;
   int write_data = 0;
   int write_responses = 0;
@@ -679,6 +682,12 @@ module ogu_tb;
   logic [1:0] held_bresp = '0;
   logic held_rvalid = 1'b0;
   logic [33:0] held_read = '0;
+
+  function automatic void drive_ctrl_reset(input logic level);
+    if (level) ctrl_rise_time = $realtime;
+    else ctrl_fall_time = $realtime;
+    ctrl_rst_n = level;
+  endfunction
 
   function automatic void clear_axi_monitor();
     write_addresses = 0;
@@ -692,9 +701,10 @@ module ogu_tb;
 
   function automatic void check_axi(input longint edge_number);
     bit after_reset;
+    longint since_rise;
     int writes_open;
-    after_reset = ctrl_reset_history[int'((edge_number - 1) % 4)] !== 1'b1
-               || ctrl_reset_history[int'((edge_number - 2) % 4)] !== 1'b1;
+    since_rise = longint'($floor(($realtime - ctrl_rise_time) / ctrl_period + 0.001)) + 1;
+    after_reset = ctrl_rst_n ? since_rise <= 2 : ctrl_fall_time < $realtime;
 
     // check ready outputs in reset and for two edges after it
     if (after_reset) begin
@@ -743,7 +753,6 @@ module ogu_tb;
     forever begin
       @(posedge ctrl_clk);
       edge_number = ctrl_edge_now();
-      ctrl_reset_history[int'(edge_number % 4)] = ctrl_rst_n;
       if (edge_number >= 6) check_axi(edge_number);
     end
   end
@@ -1201,13 +1210,13 @@ module ogu_tb;
     longint ctrl_fall_edge;
     @(posedge ctrl_clk);
     #(ctrl_drive);
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
     core_fall_edge = core_edges_passed();
     ctrl_fall_edge = ctrl_edges_passed();
     while (ctrl_edges_passed() < ctrl_fall_edge + CTRL_RESET_CYCLES || core_edges_passed() < core_fall_edge + CORE_RESET_CYCLES)
       @(posedge ctrl_clk);
     #(ctrl_drive);
-    ctrl_rst_n = 1'b1;
+    drive_ctrl_reset(1'b1);
     ctrl_release_edge = ctrl_edges_passed() + 1;
   endtask
 
@@ -1228,11 +1237,11 @@ module ogu_tb;
     @(posedge core_clk);
     #(core_drive);
     core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
     hold_reset_on_core(core_edges_passed(), ctrl_edges_passed());
     #(core_drive);
     core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    drive_ctrl_reset(1'b1);
     ctrl_release_edge = ctrl_edges_passed() + 1;
     forget_core_state();
     queue_after_release(dropped_beat, first_beat);
@@ -1251,6 +1260,9 @@ module ogu_tb;
     if (!completed) fail({label, ": read after the ctrl reset lost"});
     else if (response != OKAY || value !== expected)
       fail($sformatf("%s: first read after the ctrl reset returned %h (%b), expected %h", label, value, response, expected));
+    else if (taken_edge != ctrl_release_edge + 2)
+      fail($sformatf("%s: first read after the ctrl reset taken at ctrl edge %0d after the release, expected 3", label,
+                     taken_edge - ctrl_release_edge + 1));
     else note($sformatf("%s read valid from ctrl edge 3 after the release, taken at edge %0d", label,
                         taken_edge - ctrl_release_edge + 1));
   endtask
@@ -1265,12 +1277,12 @@ module ogu_tb;
 
   task automatic power_on();
     core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
     repeat (24) @(posedge core_clk);
     hold_reset_on_core(0, 0);
     #(core_drive);
     core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    drive_ctrl_reset(1'b1);
     forget_core_state();
     repeat (8) @(posedge core_clk);
   endtask
@@ -1748,7 +1760,7 @@ module ogu_tb;
                    old_loaded));
     @(posedge ctrl_clk);
     #(ctrl_drive);
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
     fall_edge = ctrl_edges_passed();
     wait_ctrl_cycles(132);
     for (int beat = 0; beat < 4; beat++) send_particle_beat(random_data());
@@ -1756,7 +1768,7 @@ module ogu_tb;
     if (ctrl_edges_passed() > fall_edge + 140) fatal("particle beats left too late in the ctrl reset");
     while (ctrl_edges_passed() < fall_edge + 150) @(posedge ctrl_clk);
     #(ctrl_drive);
-    ctrl_rst_n = 1'b1;
+    drive_ctrl_reset(1'b1);
     ctrl_release_edge = ctrl_edges_passed() + 1;
     release_edge = ctrl_release_edge;
 
@@ -1841,7 +1853,7 @@ module ogu_tb;
     @(posedge core_clk);
     #(core_drive);
     core_rst_n = 1'b0;
-    ctrl_rst_n = 1'b0;
+    drive_ctrl_reset(1'b0);
     fall_edges[0] = core_edges_passed();
     fall_edges[1] = ctrl_edges_passed();
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
@@ -1851,7 +1863,7 @@ module ogu_tb;
     hold_reset_on_core(fall_edges[0], fall_edges[1]);
     #(core_drive);
     core_rst_n = 1'b1;
-    ctrl_rst_n = 1'b1;
+    drive_ctrl_reset(1'b1);
     ctrl_release_edge = ctrl_edges_passed() + 1;
     forget_core_state();
     queue_after_release(foreign_valid_beat(), foreign_valid_beat());
