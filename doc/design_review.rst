@@ -254,4 +254,5 @@ plusarg, as listed in :doc:`verification`.
        two ``core_clk`` periods during resets, applies and snapshots.
      - ``test=drift`` at 1.779 ns and ``test=axi`` at a ``core_clk`` of
        0.800 ns in every sign-off run, and ``make bench-clocks`` (every test
-       at ten clock settings with three seeds), run r13
+       of both testbenches at fourteen clock settings with three seeds), run
+       r13

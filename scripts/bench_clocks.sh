@@ -26,7 +26,9 @@ tests=${BENCH_CLOCKS_TESTS:-$default_tests}
 seeds=${BENCH_CLOCKS_SEEDS:-"1 2 3"}
 
 # core_clk and ctrl_clk periods in ns: the whole ratio, slow drifts both ways, the 1.25 GHz grade, and far ratios
-clocks=${BENCH_CLOCKS:-"0.889/1.778 0.889/1.779 0.889/1.777 0.800/1.778 0.889/1.200 0.889/0.900 0.889/2.500 0.889/3.300 0.700/1.778 1.100/1.778"}
+# A third figure fixes the phase of ctrl_clk: its edges on even core_clk edges, on even and odd drive points
+# (100 ps after an edge), and its own drive point (200 ps after its edge) on core_clk edges.
+clocks=${BENCH_CLOCKS:-"0.889/1.778 0.889/1.779 0.889/1.777 0.800/1.778 0.889/1.200 0.889/0.900 0.889/2.500 0.889/3.300 0.700/1.778 1.100/1.778 0.889/1.778/0.000 0.889/1.778/0.100 0.889/1.778/0.989 0.889/1.778/0.689"}
 mkdir -p "$work/logs"
 echo "bench_clocks: $top, tests $tests"
 echo "bench_clocks: clocks $clocks, seeds $seeds, work in $work"
@@ -51,15 +53,15 @@ echo "bench_clocks: $top built"
 # The drift test fails at once where the clocks keep one phase, so it runs only where they drift.
 runs=()
 for setting in $clocks; do
-  core=${setting%/*}
-  ctrl=${setting#*/}
+  IFS=/ read -r core ctrl phase <<< "$setting"
+  phase=${phase:-drawn}
   whole=$(python3 -c "r = $ctrl / $core; print(int(abs(r - round(r)) * $core < 0.0005))")
   for test in $tests; do
     if [ "$test" = drift ] && [ "$whole" = 1 ]; then
       continue
     fi
     for seed in $seeds; do
-      runs+=("$test $core $ctrl $seed")
+      runs+=("$test $core $ctrl $phase $seed")
     done
   done
 done
@@ -67,12 +69,14 @@ echo "bench_clocks: ${#runs[@]} runs"
 
 # Run them side by side, each with a time-out
 printf '%s\n' "${runs[@]}" | xargs -P "$jobs" -L 1 sh -c '
-  log="$0/logs/$1_$2_$3_$4.log"
-  timeout 600 "$0/obj/bench" +verilator+seed+$4 +test=$1 +seed=$4 +period_ns=$2 +ctrl_period_ns=$3 > "$log" 2>&1
+  log="$0/logs/$1_$2_$3_$4_$5.log"
+  fixed=""
+  [ "$4" = drawn ] || fixed="+ctrl_phase_ns=$4"
+  timeout 600 "$0/obj/bench" +verilator+seed+$5 +test=$1 +seed=$5 +period_ns=$2 +ctrl_period_ns=$3 $fixed > "$log" 2>&1
   if tail -n 20 "$log" | grep -q "^BENCH PASS" && ! grep -q "BENCH FAIL\|^ERROR\|%Error" "$log"; then
-    echo "PASS $1 core $2 ctrl $3 seed $4"
+    echo "PASS $1 core $2 ctrl $3 phase $4 seed $5"
   else
-    echo "FAIL $1 core $2 ctrl $3 seed $4, see $log"
+    echo "FAIL $1 core $2 ctrl $3 phase $4 seed $5, see $log"
   fi' "$work" > "$work/results.txt" 2>&1
 
 # Report every failure and the totals

@@ -1387,6 +1387,7 @@ module ogu_pair_tb;
 
   initial begin : main
     real watchdog_time;
+    real phase;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     // A run may give its own core period ahead of the one that sign-off appends, because $value$plusargs returns the first match.
@@ -1395,6 +1396,11 @@ module ogu_pair_tb;
     core_period = $floor(core_period * 1000.0 + 0.5) / 1000.0;
     ctrl_period = $floor(ctrl_period * 1000.0 + 0.5) / 1000.0;
     ctrl_start = core_start + 0.3 * core_period;
+
+    // A run can fix the phase, for example with ctrl_clk edges on core_clk
+    // edges or drive points, where the order of simultaneous events decides.
+    if ($value$plusargs("ctrl_phase_ns=%f", phase)) ctrl_start = core_start + phase;
+
     random_state = (seed * 32'h9E3779B9) ^ 32'h5DEECE66;
     for (int index = 0; index < test_name.len(); index++) random_state = random_state * 31 + 32'(test_name[index]);
     if (random_state == 0) random_state = 32'h1;

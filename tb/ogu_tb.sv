@@ -2476,6 +2476,7 @@ module ogu_tb;
   initial begin : main
     int unsigned name_hash;
     real watchdog_time;
+    real phase;
 
     // read the run's settings
     void'($value$plusargs("test=%s", test_name));
@@ -2493,6 +2494,10 @@ module ogu_tb;
     filler_random = test_random ^ 32'hA5A5A5A5;
     if (filler_random == 0) filler_random = 32'h2;
     ctrl_start = core_start + ctrl_phase(random_word());
+
+    // A run can fix the phase, for example with ctrl_clk edges on core_clk
+    // edges or drive points, where the order of simultaneous events decides.
+    if ($value$plusargs("ctrl_phase_ns=%f", phase)) ctrl_start = core_start + phase;
     build_prior_table();
     $display("[%s] seed %0d, core_clk %0.3f ns, ctrl_clk %0.3f ns at phase %0.3f ns", test_name, seed,
              core_period, ctrl_period, ctrl_start - core_start);
