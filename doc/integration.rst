@@ -10,8 +10,9 @@ own AXI4-Lite slave on ``ctrl_clk``. The ports and registers are specified in
 described in :doc:`pair`. Every measured figure names the run that made it.
 
 In run r12, ``make signoff`` from a clean checkout built both levels and ran
-their sign-off and the project's own checks, all of which passed. The README
-gives each verdict and figure, and :doc:`release` names the release.
+their sign-off and the project's own checks, all of which passed. Run r13
+signed off the same layout again with the testbenches of release 1.0.1. The
+README gives each verdict and figure, and :doc:`release` names the release.
 
 The row
 -------
@@ -315,7 +316,7 @@ on them and are estimates:
 Open items
 ----------
 
-No target is open in release 1.0, so the package comes without a
+No target is open in release 1.0.1, so the package comes without a
 ``signoff/pending`` list. :doc:`release` lists the known weaknesses.
 
 Hand-off package

@@ -1,5 +1,53 @@
+Releases
+========
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 keeps the layout of release 1.0 and changes the testbenches and
+CI. Its release runs are still to be made, so it is not yet released.
+
+- Both testbenches take the ``ctrl_clk`` period from ``+ctrl_period_ns``
+  (1.778 ns by default) instead of deriving it as twice the ``core_clk``
+  period, and ``+ctrl_phase_ns`` can fix its phase. Resets, snapshot waits
+  and watchdogs count cycles of both clocks, so every test holds at any ratio
+  and where the edges of the two clocks meet.
+- A new ``drift`` test in each testbench rotates resets, applies and snapshots
+  until the phase has moved through two ``core_clk`` periods. The sign-off
+  runs add ``drift`` at a ``ctrl_clk`` of 1.779 ns and a run at a ``core_clk``
+  of 0.800 ns on each level. ``make bench-clocks`` runs every test of both
+  testbenches at fourteen clock settings.
+- CI runs the early sign-off of ``ogu_pair`` as well, on a netlist with each
+  macro as a black box.
+- :doc:`interface` states that an apply is judged in the cycle after it is
+  taken, which a ``STATUS`` read in that cycle shows.
+
+The release rests on run r13, ``make signoff`` at commit ``5eb1ae5`` on a copy
+of run r12's build (``runs/r13_release_1_0_1.rst``). No stage of either flow
+ran again, and both ``final.odb`` files are r12's.
+
+=============  ================================  ==========================================
+Level          ``make signoff``, run r13         ``signoff run --release``
+=============  ================================  ==========================================
+``ogu``        SIGNOFF PASS, 28 checks           not run yet
+``ogu_pair``   SIGNOFF PASS, 27 checks           not run yet
+=============  ================================  ==========================================
+
+Every figure of release 1.0 stands, and the checks of the project's own pass
+in run r13 with r12's figures. The pair catches one mutant more (27 of 30).
+The package of release 1.0.1 is written by ``make handoff RUN=r13`` from the
+same ``final.odb``. Its files are those of release 1.0, listed below, except
+``ogu.spef``, whose ``*DATE`` line holds the time of writing, and the
+manifest. CI took 1,894 s on a clean clone of ``5eb1ae5``, beside run r13.
+
+The weaknesses of release 1.0 below still stand, and one is added. No
+drifting run is arranged to put a change of ``ctrl_rst_n`` exactly on a
+``ctrl_clk`` edge. The fixed phases of ``make bench-clocks`` put the edges of
+the two clocks on each other and on the drive points for whole runs at 2:1,
+and the drift visits every phase in steps of 1 ps. Nothing is open.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of HORTENSIA-OGU is the hard ASAP7 macro ``ogu`` at a 1.125 GHz
 core clock, with its hand-off package and the abutted pair ``ogu_pair`` that
@@ -13,7 +61,7 @@ documents, run records, the layout picture and a make target for that
 picture, and no input of the flow or of sign-off.
 
 Verdicts
---------
+~~~~~~~~
 
 =============  ================================  =====================================
 Level          ``make signoff``, run r12         ``signoff run --release``, ``f199836``
@@ -50,7 +98,7 @@ four-state reset                       pass
 locked limits lie outside the repository.
 
 Package
--------
+~~~~~~~
 
 ``make handoff RUN=r12`` wrote the package into ``build/handoff/ogu`` from the
 final database of run r12 (``final.odb``, SHA-256 ``2a36732e...``). Its
@@ -79,7 +127,7 @@ and structure headers carry the time of writing. :doc:`integration` tells you
 how to use the package.
 
 Known weaknesses
-----------------
+~~~~~~~~~~~~~~~~
 
 None of these hides a miss, and no target was relaxed for any of them.
 
@@ -111,7 +159,7 @@ None of these hides a miss, and no target was relaxed for any of them.
   a chip that times it flat.
 
 Open items
-----------
+~~~~~~~~~~
 
 None. Every target of the specification is met in run r12, and the release
 bars pass on both levels.

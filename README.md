@@ -16,11 +16,17 @@ target. Run r12 (`make signoff` from a clean clone with an empty HOME, commit
 (27 checks), and every check of the project's own passes in the same run:
 the layout check, scan flush, four-state reset, clock figures at SS, TT and
 FF, the model comparison and the flat timing of the pair at SS and FF.
-`signoff run --release` passes on both levels at commit `f199836`, which is
-release 1.0 (`doc/release.rst`). Nothing is open, so the repository holds no
-`signoff/pending`. r12's record is `runs/r12_release_candidate.rst`. Every figure below
-names the run that measured it, and r12's macro is byte-identical to r11's
-up to its final database.
+`signoff run --release` passed on both levels at commit `f199836`, which is
+release 1.0. Release 1.0.1 keeps that layout and changes the testbenches and
+CI. The control clock takes its own period in the testbenches and drifts
+against the core clock in some runs, and CI runs the early sign-off of both
+levels. Run r13 (`make signoff` at commit `5eb1ae5` on r12's build) gives
+`SIGNOFF PASS` on both levels with the new testbenches and r12's figures. The
+release runs of 1.0.1 (`signoff run --release` on both levels) are still to
+be made, and `doc/release.rst` gives their state. Nothing is open, so the repository holds no
+`signoff/pending`. The records are `runs/r12_release_candidate.rst` and
+`runs/r13_release_1_0_1.rst`. Every figure below names the run that measured
+it, and r12's macro is byte-identical to r11's up to its final database.
 
 RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
 39,070 synthesis cells and a die of 243.0 x 121.5 um, which a starting
@@ -37,9 +43,10 @@ SRAM path and every IR figure below is an estimate.
 | Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +6.6 ps | r12 `f65803d`, sign-off |
 | Hold at SS and FF | no negative slack | +17.4 ps at SS, +5.0 ps at FF | r12 `f65803d`, sign-off |
 | Control clock | 1,778 ps | met | r12 `f65803d`, sign-off |
-| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | r12 `f65803d`, sign-off bench (test=workload, seed=1) |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | r12 `f65803d`, sign-off, and every CI run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r12 `f65803d`, sign-off, and every CI run |
+| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | r13 `5eb1ae5`, sign-off bench (test=workload, seed=1) |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | r13 `5eb1ae5`, sign-off, and every CI run |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r13 `5eb1ae5`, sign-off, and every CI run |
+| Bench clocks | the control clock at its own period, asynchronous to the core clock | sign-off runs with `ctrl_clk` drifting by 1 ps a cycle and with `core_clk` at 0.800 ns pass; every test of both testbenches passes at fourteen clock settings (489 and 321 runs) | r13 `5eb1ae5`, sign-off and `make bench-clocks` |
 | Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.0% at the end | r12 `f65803d`, `make check-layout` |
 | Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r12 `f65803d`, `make check-layout` |
 | Signal layers | M1 to M7 | M2 to M7 used | r12 `f65803d`, sign-off |
@@ -84,7 +91,7 @@ never copies or wraps.
 | `sta` | Liberty comparison and flat timing of the pair |
 | `klayout` | GDS streaming with the platform's layer map |
 | `iverilog` (Icarus) | scan flush and four-state reset simulation |
-| `verilator` | bench runs (through `signoff`) |
+| `verilator` | bench runs (through `signoff`, and `make bench-clocks`) |
 | `python3` | reference model and case generator |
 | `convert` (ImageMagick) | the layout pictures of the run records |
 | ASAP7 platform of OpenROAD-flow-scripts | libraries, LEFs and SRAM views, read where they lie (`$FLOW_HOME/platforms/asap7`) |
@@ -116,6 +123,7 @@ measured on the routed layout. Other targets:
 | `make handoff` | the hand-off package in `build/handoff/ogu/`: GDS, the views above, one SDC a mode and a manifest (`RUN=name` records the run) |
 | `make handoff-check` | the abstract and model checks on the package as shipped |
 | `make check-layout`, `clock-figures`, `scan-flush`, `reset-four-state`, `liberty-vs-extracted` | the project's own checks, in `build/checks/` |
+| `make bench-clocks` | every test of both testbenches at fourteen clock settings, in `build/checks/bench_clocks/` |
 | `make pair-gds` | the `ogu_pair` level in `build/ogu_pair/` |
 | `make signoff` | both levels built, `signoff run` on each, every project check, and `build/signoff/summary.txt` |
 | `make check` | the floorplan and scan check on the placed database |
@@ -134,7 +142,7 @@ stage runs at 8 threads.
 | `doc/` | the plan, the interface specification, the review record, integration notes, the verification plan |
 | `rtl/` | SystemVerilog, one module per file |
 | `sim/` | simulation models of the SRAM macros |
-| `tb/` | the top-level testbench |
+| `tb/` | the testbenches of the macro and the pair, and of the scan flush and reset checks |
 | `model/` | the bit-exact reference model and the prior-table generator |
 | `tests/cases/` | generated test inputs and expected results, with their generator |
 | `tests/faults/` | damaged inputs that the project's own checks must reject |
