@@ -5,7 +5,8 @@ Release 1.0.1
 -------------
 
 Release 1.0.1 keeps the layout of release 1.0 and changes the testbenches and
-CI. Its release runs are still to be made, so it is not yet released.
+CI. It is commit ``ac6c0b5``, whose commits after ``5eb1ae5`` change only
+the run record and documents.
 
 - Both testbenches take the ``ctrl_clk`` period from ``+ctrl_period_ns``
   (1.778 ns by default) instead of deriving it as twice the ``core_clk``
@@ -27,14 +28,15 @@ of run r12's build (``runs/r13_release_1_0_1.rst``). No stage of either flow
 ran again, and both ``final.odb`` files are r12's.
 
 =============  ================================  ==========================================
-Level          ``make signoff``, run r13         ``signoff run --release``
+Level          ``make signoff``, run r13         ``signoff run --release``, ``ac6c0b5``
 =============  ================================  ==========================================
-``ogu``        SIGNOFF PASS, 28 checks           not run yet
-``ogu_pair``   SIGNOFF PASS, 27 checks           not run yet
+``ogu``        SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
+``ogu_pair``   SIGNOFF PASS, 27 checks           SIGNOFF PASS, 28 checks
 =============  ================================  ==========================================
 
 Every figure of release 1.0 stands, and the checks of the project's own pass
 in run r13 with r12's figures. The pair catches one mutant more (27 of 30).
+With ``--release`` the record check runs too, which is the one check more.
 The package of release 1.0.1 is written by ``make handoff RUN=r13`` from the
 same ``final.odb``. Its files are those of release 1.0, listed below, except
 ``ogu.spef``, whose ``*DATE`` line holds the time of writing, and the

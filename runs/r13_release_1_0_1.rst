@@ -131,6 +131,14 @@ the clocks drift.
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of ``5eb1ae5`` in
 1,894 s, on seven cores beside this run. Most of it is the Verilator build of
 the macro's testbench, whose top-level evaluation compiles as one file of
-about 150,000 lines (about 9 minutes, once for the bench and once for each
-mutant build). In a quiet run of ``d35807d`` CI took 1,286 s. ``signoff run
---release`` on both levels has not been run on this commit yet.
+about 150,000 lines (9 minutes in the bench check of this run). CI on
+``d35807d``, beside testbench builds on other cores, took 1,286 s. CI has not
+been timed on an idle machine since these changes, so its distance from the
+20-minute aim is not known.
+
+At commit ``ac6c0b5``, which adds only this record and documents, ``make
+handoff RUN=r13`` wrote the package again. Its files are release 1.0's except
+the ``*DATE`` line of ``ogu.spef`` and the manifest. ``signoff run --release``
+then gave ``SIGNOFF PASS ogu`` (29 checks) and ``SIGNOFF PASS ogu_pair`` (28
+checks), the record check included. ``signoff run --only lock`` passes on both
+levels in the working checkout.

@@ -21,9 +21,9 @@ release 1.0. Release 1.0.1 keeps that layout and changes the testbenches and
 CI. The control clock takes its own period in the testbenches and drifts
 against the core clock in some runs, and CI runs the early sign-off of both
 levels. Run r13 (`make signoff` at commit `5eb1ae5` on r12's build) gives
-`SIGNOFF PASS` on both levels with the new testbenches and r12's figures. The
-release runs of 1.0.1 (`signoff run --release` on both levels) are still to
-be made, and `doc/release.rst` gives their state. Nothing is open, so the repository holds no
+`SIGNOFF PASS` on both levels with the new testbenches and r12's figures, and
+`signoff run --release` passes on both levels at commit `ac6c0b5`, which is
+release 1.0.1 (`doc/release.rst`). Nothing is open, so the repository holds no
 `signoff/pending`. The records are `runs/r12_release_candidate.rst` and
 `runs/r13_release_1_0_1.rst`. Every figure below names the run that measured
 it, and r12's macro is byte-identical to r11's up to its final database.
