@@ -40,7 +40,8 @@ With ``--release`` the record check runs too, which is the one check more.
 The package of release 1.0.1 is written by ``make handoff RUN=r13`` from the
 same ``final.odb``. Its files are those of release 1.0, listed below, except
 ``ogu.spef``, whose ``*DATE`` line holds the time of writing, and the
-manifest. CI took 1,894 s on a clean clone of ``5eb1ae5``, beside run r13.
+manifest. CI passed in 1,276 s on a clean clone of ``31749af`` on an idle
+machine.
 
 The weaknesses of release 1.0 below still stand, and one is added. No
 drifting run is arranged to put a change of ``ctrl_rst_n`` exactly on a

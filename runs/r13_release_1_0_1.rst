@@ -131,10 +131,9 @@ the clocks drift.
 CI (``.ci/run`` with an empty HOME) passed on a clean clone of ``5eb1ae5`` in
 1,894 s, on seven cores beside this run. Most of it is the Verilator build of
 the macro's testbench, whose top-level evaluation compiles as one file of
-about 150,000 lines (9 minutes in the bench check of this run). CI on
-``d35807d``, beside testbench builds on other cores, took 1,286 s. CI has not
-been timed on an idle machine since these changes, so its distance from the
-20-minute aim is not known.
+about 150,000 lines (9 minutes in the bench check of this run). On an
+idle machine CI passed on a clean clone of ``31749af`` in 1,276 s, about a
+minute over its 20-minute aim.
 
 At commit ``ac6c0b5``, which adds only this record and documents, ``make
 handoff RUN=r13`` wrote the package again. Its files are release 1.0's except
