@@ -6,12 +6,15 @@ export FLOW_HOME ?= /opt/orfs/flow
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
-BUILD := build/ogu
+# Speed grade: ogu (release 1.0, 889 ps) or ogu_fast (800 ps), each in its own build folder
+GRADE ?= ogu
+export OGU_GRADE := $(GRADE)
+BUILD := build/$(GRADE)
 HASH := $(BUILD)/hash
 LOGS := $(BUILD)/logs
 
 RTL := $(filter-out rtl/ogu_pair.sv,$(sort $(wildcard rtl/*.sv)))
-SDC := constraints/ogu_common.sdc constraints/ogu_func.sdc constraints/ogu_shift.sdc
+SDC := constraints/ogu_common.sdc constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc
 COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)

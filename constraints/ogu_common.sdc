@@ -21,12 +21,11 @@ source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ctrl_outside [at_mean_arrival ctrl_clk]
 
-# Chain in
-set_input_delay {*}$core_outside -max 489 [get_ports west_*]
+# Chain in and out, with the budgets that the mode's file sets
+set_input_delay {*}$core_outside -max $chain_input_delay [get_ports west_*]
 set_input_delay {*}$core_outside -min 0 [get_ports west_*]
 
-# Chain out
-set_output_delay {*}$core_outside -max 489 [get_ports east_*]
+set_output_delay {*}$core_outside -max $chain_output_delay [get_ports east_*]
 set_output_delay {*}$core_outside -min 0 [get_ports east_*]
 
 # AXI4-Lite slave

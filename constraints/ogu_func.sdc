@@ -17,4 +17,8 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset synchronisers are only bypassed for test.
 set_case_analysis 0 [get_ports test_mode]
 
+# The abutted neighbour takes 55% of the core period on each side of the chain.
+set chain_input_delay 489
+set chain_output_delay 489
+
 source [file join [file dirname [info script]] ogu_common.sdc]

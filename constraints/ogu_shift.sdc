@@ -15,4 +15,8 @@ set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
 set_case_analysis 1 [get_ports scan_en]
 # test_mode is left free, so that the reset bypass is timed under its own bound.
 
+# The abutted neighbour takes 55% of the core period on each side of the chain.
+set chain_input_delay 489
+set chain_output_delay 489
+
 source [file join [file dirname [info script]] ogu_common.sdc]

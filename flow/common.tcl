@@ -14,7 +14,8 @@ proc read_libraries {} {
 
 # Read the functional constraints
 proc read_constraints {} {
-    tee -variable messages [list read_sdc constraints/ogu_func.sdc]
+    global grade
+    tee -variable messages [list read_sdc constraints/${grade}_func.sdc]
     foreach line [split $messages "\n"] {
         if {[regexp {not found|matched} $line]} { error "constraints: $line" }
     }

@@ -5,7 +5,7 @@
 # Each stop names a flop in the round's clear list (exit 3), whose nets the next session routes from scratch.
 set -u
 openroad=${OPENROAD:-openroad}
-clear_list=build/ogu/${ECO_NAME:-eco}_clear.txt
+clear_list=build/${OGU_GRADE:-ogu}/${ECO_NAME:-eco}_clear.txt
 rm -f "$clear_list"
 for attempt in 1 2 3 4; do
     echo "eco: session $attempt"

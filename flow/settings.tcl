@@ -1,11 +1,15 @@
 # Flow settings
 
-# Design and platform
+# Design, speed grade and platform
+# Each grade hardens the same RTL in its own build folder: ogu (release 1.0, 889 ps) and ogu_fast (800 ps).
 set design ogu
-set build_dir build/ogu
+set grade [expr {[info exists ::env(OGU_GRADE)] ? $::env(OGU_GRADE) : "ogu"}]
+if {$grade ni {ogu ogu_fast}} { error "settings: unknown speed grade $grade" }
+set build_dir build/$grade
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-# Recorded runs use the default of eight threads, so that their results compare.
-set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : 8}]
+# Each grade has its own pinned thread count, so that its runs repeat and the two grades can build side by side
+# on 15 cores: eight for ogu, as every recorded run of release 1.0, and seven for ogu_fast.
+set threads [expr {[info exists ::env(FLOW_THREADS)] ? $::env(FLOW_THREADS) : ($grade eq "ogu" ? 8 : 7)}]
 
 # Libraries
 set lib_dir $platform_dir/lib/NLDM
@@ -43,7 +47,7 @@ proc lef_files {} {
 }
 
 # Synthesis
-set clock_period 889
+set clock_period [dict get {ogu 889 ogu_fast 800} $grade]
 set synth_flavours {L R}
 set flop_flavour L
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFL* DHL* DLL*}
