@@ -567,3 +567,193 @@ pins are split in turn along the wider side of their box, into eight groups a
 level, down to leaves of at most 16 pins, and each group is driven by a buffer
 at its centre. On the placement of run r9 the tree reaches its last pin in
 555 ps at SS, 1.4 ns inside the bound.
+
+Speed grade ``ogu_fast``
+------------------------
+
+``ogu_fast`` is the same RTL (commit ``527f125``, ``LANES`` = 4) hardened for
+a ``core_clk`` of 800 ps (1.25 GHz) at SS, 0.63 V, 100 C with 5% OCV. It keeps
+the outline (243.0 x 121.5 um), every pin on its track and layer, the M7
+supply straps and the pin-order file, so you can put either grade in the same
+slot of the row without a floorplan change. ``ctrl_clk``, scan shift, the
+clock tree limits, the SLVT cap and the signal layers stay as they are. Its
+abutted pair is the level ``ogu_fast_pair``, two ``ogu_fast`` macros in the
+floorplan of :doc:`pair`.
+
+You build the grade by setting ``GRADE=ogu_fast`` on the make command line.
+The same flow scripts then run into ``build/ogu_fast`` with the constraints
+``constraints/ogu_fast_func.sdc`` and ``constraints/ogu_fast_shift.sdc``. A
+tile still takes 2,400 cycles, which is 1.92 us instead of 2.13 us, and a beat
+crosses a row of eight in 24 cycles, 19.2 ns instead of 21.3 ns.
+
+No run of the grade has been made yet. The figures below that are not limits
+come from the runs of release 1.0, scaled to 800 ps, and they are estimates
+until the grade's own runs measure them.
+
+Budgets at 800 ps
+~~~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers, as in
+`Timing budgets`_. The neighbour takes 55% of the period on each side of the
+chain, which is 440 ps, and the setup uncertainty is 24 ps. That leaves
+800 - 440 - 24 = 336 ps between a chain pin and its register. Across the
+abutted link the output path of one instance, the input path of the next and
+the clock arrival difference between them share 800 - 24 = 776 ps. At the two
+port budgets the paths take 2 x 336 = 672 ps, and 104 ps are left for the
+arrival difference.
+
+=================================  ==========================  ==================================
+Path                               889 ps (release 1.0)        800 ps (``ogu_fast``)
+=================================  ==========================  ==================================
+setup uncertainty (3%)             26.67 ps                    24 ps
+chain port delay (55%)             489 ps                      440 ps, and 480 ps on ``west_*``
+                                                               (see `Chain budget in the pair`_)
+``west_*`` to west register        889 - 489 - 27 = 373 ps     800 - 440 - 24 = 336 ps, held to
+                                                               296 ps by the grade's constraints
+east register to ``east_*``        373 ps                      336 ps
+abutted link                       889 - 27 = 862 ps           800 - 24 = 776 ps
+arrival difference in the link     862 - 2 x 373 = 116 ps      776 - 2 x 336 = 104 ps
+``s_axi_*`` in and out             1,014 ps                    1,014 ps
+scatter bank loop                  about 720 of 862 ps at RVT  about 720 of 776 ps at RVT, about
+                                                               593 ps with SLVT logic
+lane request and grant             about 800 of 862 ps at RVT  about 800 ps at RVT, above 776 ps
+=================================  ==========================  ==================================
+
+Because the grade's constraints hold the input path to 296 ps, a link of two
+``ogu_fast`` instances leaves at least 776 - 336 - 296 = 144 ps for the
+arrival difference.
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+The SRAM power that the IR-drop analysis assumes is a figure at 1.125 GHz,
+and the grade scales it with the clock by 1.25 / 1.125 = 1.111. A 256x128 SRAM
+is then taken at 2.5 x 1.111 = 2.78 mW, and a 128x64 regfile at
+1.2 x 1.111 = 1.33 mW, which the grade's limits lock as 1.34 mW. The ten SRAMs
+draw 6 x 2.78 + 4 x 1.34 = 22.04 mW instead of 19.8 mW. In run r12 the macro
+drew 31.8 mW at TT, of which 12.0 mW were standard cells. Scaled in the same
+way the cells draw 13.3 mW, and the macro about 35 mW (22.0 + 13.3 = 35.4).
+This overstates the leakage, which does not scale with the clock, and leaves
+out the SLVT cells and hold buffers that the grade adds.
+
+The static drop grows with the current on the same grid. The block read
+0.808% on ``VDD`` in run r12, which becomes 0.808 x 35.4 / 31.8 = 0.90%. The
+pair read 0.771% at 63.8 mW, of which 0.2 mW were its own cells. Two
+``ogu_fast`` macros give 2 x 35.4 + 0.2 = 71.0 mW and about
+0.771 x 71.0 / 63.8 = 0.86%, over the 0.8% of release 1.0. The grade therefore
+splits the 2% a rail as 1.1% in the block and 0.9% in the pair's M8 and M9
+grid.
+
+=================================  ===========  ================  =============  ==================
+Level                              Limit, 1.0   Run r12           Limit, grade   Estimate, grade
+=================================  ===========  ================  =============  ==================
+block, M1 to M7                    1.2%         0.81%, 31.8 mW    1.1%           0.90%, 35.4 mW
+pair grid, bumps to the M7 straps  0.8%         0.77%, 63.8 mW    0.9%           0.86%, 71.0 mW
+=================================  ===========  ================  =============  ==================
+
+The pair is the tighter level. Its grid holds 0.9% up to about
+(63.8 x 0.9 / 0.771 - 0.2) / 2 = 37.1 mW a macro, 5% above this estimate. A
+row of eight draws about 283 mW instead of about 255 mW.
+
+Chain budget in the pair
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The pair counts the input delay of its ``west_*`` ports from the latest
+arrival that a neighbour's registers may have. Its constraints take that as
+400 ps after the pair's clock pin, for the insertion limit of 350 ps plus the
+pair's own tree (see :doc:`pair`, section Timing budgets). The receiving
+macro captures at its real arrival, which at SS is made up as follows:
+
+======================================================================  ===========
+Part of the arrival at the west chain registers                         ps
+======================================================================  ===========
+chain port registers inside the macro, 260.6 to 282.2 ps (run r12)      about 270
+pair tree from the pair's pin to the macro's pin (run r11)              84
+later macro tree under the pair's slower clock edge (run r12)           about 3
+total                                                                   about 357
+======================================================================  ===========
+
+The pair thus times the neighbour's data against a capture edge about
+400 - 357 = 43 ps earlier than the macro's own check does. Taken as 40 ps,
+this comes out of the 336 ps of the input path. The macro must close its
+input path to 336 - 40 = 296 ps. The grade's functional constraints therefore
+give ``west_*`` an input delay of 440 + 40 = 480 ps, which leaves
+800 - 480 - 24 = 296 ps. The grade's limits lock 440 ps as the least that
+the constraints may set, and 480 ps is the harder bound. The least input delay
+stays at 0 ps, so hold at ``west_*`` is timed as before.
+
+On the east side the difference works the other way. The launching macro's
+clock arrives about 40 ps before the 400 ps that the pair assumes, and the
+output path gains that time, so ``east_*`` keeps 440 ps.
+
+At 889 ps the margin covered this. The pair's setup at SS through the models
+was +20.4 ps in run r12, on a chain input (``west_data[52]`` in run r11).
+With the 440 ps floor alone, that path would lose 89 ps of period and gain
+back 49 ps of input delay and 2.67 ps of uncertainty, which gives
+20.4 - 89 + 49 + 2.67 = -16.9 ps, while the macro's own check of it would
+still pass. The sign-off of ``ogu_fast_pair`` on the
+models and ``make pair-flat-timing`` at SS and FF check the 480 ps, hold
+included.
+
+Vt plan
+~~~~~~~
+
+At 800 ps a path between registers loses 89 ps of period and gets back
+2.67 ps of uncertainty. Every endpoint with less than 86.3 ps of setup slack
+at SS in run r12 must therefore gain. Run r12 closed at +6.6 ps. A west chain
+input loses 77.3 ps, because its input delay falls by 9 ps to 480 ps, and an
+east chain output loses 37.3 ps, because its output delay falls by 49 ps.
+
+At SS an SLVT gate is about 30% faster than an RVT gate and 15% faster than an
+LVT gate, and the clock-to-output of an SLVT flop is about 15 ps shorter than
+that of an LVT flop. SLVT is placed on the cones of the path classes below,
+the flops that launch them included, while repair elsewhere keeps to RVT and
+LVT. The clock tree keeps its SLVT buffers and gates. These classes are
+expected to need SLVT:
+
+========================  ===============================================  ==========================================
+Class                     Path                                             SLVT on
+========================  ===============================================  ==========================================
+egress result mux         egress read pointer through the result mux to    the pointer flops and the mux cone
+                          the east chain register
+lane bank request         frame's ego offset through the position add to   the add, the carry into the cell and the
+                          the lane's request register                      ego offset flops
+particle SRAM address     egress issue count to the particle SRAM          the count flops and the address logic
+                          address
+egress entries            particle store unload data, and each lane's      the launching flops and the buffers of
+                          exit request (fan-out of about 1,000), to the    the exit request
+                          egress queue entries
+scatter bank loop         regfile read through forward, field select and   forward, field select and add
+                          add to the write port
+east chain register       clock to ``east_*``, within 336 ps               the 137 east register flops
+========================  ===============================================  ==========================================
+
+The SRAM parts of a path do not get faster with the Vt of the cells around
+them. The read (about 240 ps) and the setup (about 55 ps) come from the
+typical views with the 10% derate. In the scatter bank loop they take 295 of
+the 720 ps at RVT, which leaves only 776 - 720 = 56 ps for wires and the error
+of the estimate. With its forward, field select and add in SLVT, the loop's
+logic falls from 425 ps to about 0.70 x 425 = 298 ps, and the loop takes about
+240 + 298 + 55 = 593 ps. This holds only while the add and forward logic sits
+close to the regfile pins, because wire delay does not change with the Vt.
+
+The lane request and grant path was estimated at about 800 ps at RVT for
+release 1.0, above the 776 ps of the grade, but it is not among the classes
+above. Its slack in the grade's first placement shows whether it joins them.
+
+Faster cells also shorten hold paths at FF, where run r12 had +5.0 ps. SLVT
+therefore goes only to cells on a path that fails setup, and hold repair runs
+after the swap. The SLVT east registers shorten the link's hold path (+72.5 ps
+at FF in run r12's flat timing) and the macro's earliest clock-to-output
+(226 ps at FF with OCV in run r10), below which the pair sets the least input
+delay of ``west_*`` at 200 ps. The grade's models and the flat timing at FF
+show whether 200 ps still holds.
+
+``make check-layout`` holds SLVT to 35% of cells. In run r12 the clock tree
+alone took 1,190 of 44,938 cells (2.65%). 35% of that count is 15,728 cells,
+which leaves about 14,500 for the cones. The measured share is given in the
+run record of the grade, with the flops that were swapped.
+
+The RTL stays frozen at ``527f125`` for the grade. If a class cannot close by
+implementation, an RTL change needs its timing report as the reason, and both
+grades are then signed off on the changed RTL.
