@@ -8,10 +8,12 @@ changed it. C1 to C10 come from the review of the clock tree and ``scan_en``
 changes (SLVT tree, clock gates at their registers, the balance after the
 global-route repair and in the ECO, the ``scan_en`` tree). Where one of these
 found the plan silent on a point that the flow or the constraints already
-handle, the fix column says where. G1 comes from the review of the plan for
-the 1.25 GHz grade, and is fixed ahead of it because the testbench cannot
-change once that work starts. Bench runs are named by their ``+test``
-plusarg, as listed in :doc:`verification`.
+handle, the fix column says where. G1 to G3 come from the review of the plan
+for the 1.25 GHz grade. G1 is fixed ahead of the grade because the testbench
+cannot change once that work starts. G2 and G3 changed the grade's limits and
+constraints before the limits were locked, and the runs that cover them have
+not been made yet. Bench runs are named by their ``+test`` plusarg, as listed
+in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -256,3 +258,32 @@ plusarg, as listed in :doc:`verification`.
        0.800 ns in every sign-off run, and ``make bench-clocks`` (every test
        of both testbenches at fourteen clock settings with three seeds), run
        r13
+   * - G2
+     - At 1.25 GHz the pair's grid misses its 0.8% share of the IR drop. Run
+       r12 read 0.771% at 63.8 mW. The cells of each macro draw more at the
+       faster clock, and the SRAM figures of 2.5 and 1.2 mW are assumptions
+       at 1.125 GHz that scale with it too, which puts the pair at about
+       0.86%.
+     - high
+     - The grade takes 2.78 and 1.34 mW for the SRAMs and splits the 2% a
+       rail as 1.1% in the block (about 0.90% expected) and 0.9% in the pair
+       (about 0.86%). :doc:`plan`, section Power and IR drop, derives both.
+     - signoff power and ir checks on ``ogu_fast`` and ``ogu_fast_pair``,
+       not yet run
+   * - G3
+     - The pair times ``west_*`` from the latest arrival that a neighbour may
+       have (400 ps after its clock pin), while the receiving macro captures
+       at about 357 ps at SS (270 ps inside, 84 ps of pair tree and 3 ps from
+       the slower edge). About 400 - 357 = 43 ps of the 336 ps input path
+       are lost. With the 440 ps floor alone, run r12's pair setup of
+       +20.4 ps becomes about -16.9 ps at 800 ps, while the macro's own check
+       of the same path passes, so its repair never works on it.
+     - medium
+     - The grade's constraints give ``west_*`` an input delay of
+       440 + 40 = 480 ps, above the locked floor of 440 ps, which holds the
+       input path to 296 ps. ``east_*`` keeps 440 ps, because the launching
+       clock arrives before the 400 ps that the pair assumes.
+       :doc:`plan`, section Chain budget in the pair, derives it.
+     - sign-off of ``ogu_fast_pair`` on the models and
+       ``make pair-flat-timing`` at SS and FF of ``ogu_fast_pair``, not yet
+       run
