@@ -121,6 +121,41 @@ set port_spread [expr {[lindex $port_span 1] - [lindex $port_span 0]}]
 set balance_ports [expr {!$last_round && $port_spread > 20.0}]
 if {$balance_ports} { lappend misses [format "port registers %.1f ps apart" $port_spread] }
 
+# Find inputs short of hold at the fast corner's own reference register
+# Port delays count from the register nearest the mean clock arrival. With both corners loaded that register is
+# chosen over both, and at FF it can lie later than the one that sign-off, timing FF alone, chooses, so input
+# hold reads better here than there (9.4 ps at scan_in[1] in run r14). The ogu_fast grade gives each input
+# whose hold falls short of the margin by that offset a buffer at its pin. Release 1.0 was signed off without
+# this step and keeps its databases.
+set hold_margin 5
+set input_pads {}
+if {$grade eq "ogu_fast"} {
+    foreach clock {core_clk ctrl_clk} {
+        lassign [::clock_arrival::measure $clock] - - means
+        set references [array names ::clock_arrival::chosen $clock,*]
+        if {[llength $references] != 1} { error "eco: [llength $references] reference registers for $clock" }
+        set reference $::clock_arrival::chosen([lindex $references 0])
+        set arrival [::clock_arrival::at_vertex [lindex [$reference vertices] 0] rise 1]
+        dict set reference_offset $clock [expr {([dict get $arrival $clock fast] - [dict get $means fast]) * 1e12}]
+        puts [format "eco: %s reference register %.1f ps from the mean at FF" $clock [dict get $reference_offset $clock]]
+    }
+    foreach port [get_ports -filter "direction == input" {west_* s_axi_* scan_in*}] {
+        set name [get_name $port]
+        set clock [expr {[string match s_axi_* $name] || $name eq "scan_in\[7\]" ? "ctrl_clk" : "core_clk"}]
+        # find_timing_paths -path_delay max crashed here after the judge above, so the pin's slacks are read instead.
+        set hold [get_property $port slack_min]
+        set setup [get_property $port slack_max]
+        if {![string is double -strict $hold] || ![string is double -strict $setup]} continue
+        if {$hold >= $hold_margin + max(0.0, [dict get $reference_offset $clock])} continue
+        if {$setup < 40.0} {
+            puts [format "eco: %s holds %.1f ps at FF but has only %.1f ps of setup, so it gets no buffer" $name $hold $setup]
+            continue
+        }
+        lappend input_pads $name
+    }
+    if {[llength $input_pads]} { lappend misses "[llength $input_pads] inputs short of hold at the FF reference" }
+}
+
 # Keep the block when nothing misses
 if {![llength $misses]} {
     puts "eco: nothing misses on the extracted layout, so the routed block stands"
@@ -220,6 +255,76 @@ proc apply_slew_sizes {sizes} {
     puts "eco: [dict size $sizes] slew drivers chosen, $applied of them upsized"
 }
 
+# Size the leaves of the port registers
+# At 800 ps a delay buffer moves a leaf by 20 to 35 ps at SS, more than the spread it must close, so the ogu_fast
+# grade closes up its port registers by the sizes of the buffers that drive their leaves, and of a delay buffer
+# ahead of such a leaf. The wires stay, so the extraction still times every try. A size is kept where it narrows
+# the spread without a later latest sink or a clock pin slew over the bound.
+proc worst_cone_slew {inst} {
+    set worst 0.0
+    foreach sink [clock_adjust::cone $inst] {
+        set slew [get_property [get_pins $sink] slew_max]
+        if {$slew > $worst} { set worst $slew }
+    }
+    return $worst
+}
+
+proc size_port_leaves {clock ports spread_goal slew_bound} {
+    set db [ord::get_db]
+    set sizes [lmap size {4 8 12f} { string cat BUFx${size}_ASAP7_75t_$::clock_flavour }]
+    set drivers [dict create]
+    foreach name $ports {
+        set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[[$driver getMaster] getName] ni $sizes} continue
+            dict set drivers [$driver getName] $driver
+            set above [[$driver findITerm A] getNet]
+            if {[llength [$above getITerms]] != 2} continue
+            foreach upper [$above getITerms] {
+                if {[$upper isOutputSignal] && [[[$upper getInst] getMaster] getName] in $sizes} {
+                    dict set drivers [[$upper getInst] getName] [$upper getInst]
+                }
+            }
+        }
+    }
+    set latency [clock_adjust::latencies $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $latency]]
+    lassign [clock_adjust::span $latency $ports] low high
+    set best [expr {$high - $low}]
+    set start $best
+    set resized 0
+    for {set pass 1} {$pass <= 8 && $best > $spread_goal} {incr pass} {
+        set move {}
+        dict for {name inst} $drivers {
+            set original [[$inst getMaster] getName]
+            foreach master $sizes {
+                if {$master eq $original} continue
+                $inst swapMaster [$db findMaster $master]
+                set latency [clock_adjust::latencies $clock]
+                lassign [clock_adjust::span $latency $ports] low high
+                if {$high - $low < $best - 0.2 && [tcl::mathfunc::max {*}[dict values $latency]] <= $latest + 0.5} {
+                    if {[worst_cone_slew $inst] <= $slew_bound} {
+                        set best [expr {$high - $low}]
+                        set move [list $inst $master]
+                    }
+                }
+                $inst swapMaster [$db findMaster $original]
+            }
+        }
+        if {![llength $move]} break
+        lassign $move inst master
+        puts [format "eco: port leaf pass %d, %s from %s to %s, port registers %.1f ps apart" $pass [$inst getName] \
+            [[$inst getMaster] getName] $master $best]
+        $inst swapMaster [$db findMaster $master]
+        incr resized
+    }
+    puts [format "eco: port registers from %.1f to %.1f ps apart, %d of %d leaf buffers resized" $start $best $resized \
+        [dict size $drivers]]
+    return $resized
+}
+
 # Choose the slew sizes
 set slew_sizes [upsize_slew_drivers 4]
 
@@ -249,7 +354,9 @@ foreach {name inst} $clock_drivers {
 puts "eco: [dict size $clock_drivers] clock leaf drivers over 50 ps, $upsized upsized"
 
 # Delay the leaves of early port registers
-if {$balance_ports} {
+if {$balance_ports && $grade eq "ogu_fast"} {
+    size_port_leaves core_clk $port_registers 20.0 45.0
+} elseif {$balance_ports} {
     clock_adjust::balance_ports core_clk $port_registers 14.0 25.0
 }
 
@@ -258,7 +365,15 @@ if {$balance_ports} {
 # extraction, as in r7, whose setup then passed sign-off; the new extraction at the end judges the result.
 repair_design
 repair_timing -setup -setup_margin 3 -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin
+
+# Buffer the inputs short of hold
+foreach name $input_pads {
+    set net [get_nets -of_objects [get_ports $name]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name [clock_adjust::unique_name input_hold] \
+        -net_name [clock_adjust::unique_name input_hold_net]
+}
+puts "eco: [llength $input_pads] inputs buffered for hold at the FF reference"
 
 # Legalise only new and resized cells
 # Unchanged cells are locked, so that their wires stay valid.
