@@ -12,6 +12,8 @@ export OGU_GRADE := $(GRADE)
 BUILD := build/$(GRADE)
 HASH := $(BUILD)/hash
 LOGS := $(BUILD)/logs
+# Project checks of release 1.0 stay in build/checks, and the other grade's go into its build folder
+CHECKS_DIR ?= $(if $(filter ogu,$(GRADE)),build/checks,$(BUILD)/checks)
 
 RTL := $(filter-out rtl/ogu_pair.sv,$(sort $(wildcard rtl/*.sv)))
 SDC := constraints/ogu_common.sdc constraints/$(GRADE)_func.sdc constraints/$(GRADE)_shift.sdc
@@ -222,4 +224,5 @@ clean:
 	rm -rf $(BUILD)
 
 # Checks, views, the hand-off package and the pair level
-include scripts/sim.mk scripts/checks.mk flow/views.mk flow/handoff.mk flow/pair.mk
+# The layout check follows the package, whose files it names as prerequisites.
+include scripts/sim.mk flow/views.mk flow/handoff.mk scripts/checks.mk flow/pair.mk

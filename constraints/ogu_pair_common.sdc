@@ -36,12 +36,12 @@ set ctrl_latest 150
 set ctrl_earliest 70
 
 # Chain in and out
-# The neighbours are ogu macros, and each leaves 489 ps to the other.
+# The neighbours are macros of the same grade, and each leaves the other the chain budget of the mode's file.
 # A neighbour's chain outputs change no earlier than 200 ps after the pin, below the macro's earliest
 # clock-to-output at FF with OCV (226 ps), which sets the least input delay.
-set_input_delay {*}$core_outside -max [expr {489 + $core_latest}] [get_ports west_*]
+set_input_delay {*}$core_outside -max [expr {$chain_budget + $core_latest}] [get_ports west_*]
 set_input_delay {*}$core_outside -min 200 [get_ports west_*]
-set_output_delay {*}$core_outside -max [expr {489 - $core_latest}] [get_ports east_*]
+set_output_delay {*}$core_outside -max [expr {$chain_budget - $core_latest}] [get_ports east_*]
 set_output_delay {*}$core_outside -min 0 [get_ports east_*]
 
 # AXI4-Lite slaves
@@ -52,12 +52,13 @@ set_input_delay {*}$ctrl_outside -min $ctrl_earliest $axi_inputs
 set_output_delay {*}$ctrl_outside -max [expr {711 - $ctrl_latest}] $axi_outputs
 set_output_delay {*}$ctrl_outside -min 0 $axi_outputs
 
-# Scan chains 0 to 6 on the core clock, with half a period each side
+# Scan chains 0 to 6 on the core clock, with half a period each side unless the mode's file sets another budget
+if {![info exists core_scan_budget]} { set core_scan_budget [expr {$core_period / 2.0}] }
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max [expr {$core_period / 2.0 + $core_latest}] $core_scan_in
+set_input_delay {*}$core_outside -max [expr {$core_scan_budget + $core_latest}] $core_scan_in
 set_input_delay {*}$core_outside -min $core_earliest $core_scan_in
-set_output_delay {*}$core_outside -max [expr {$core_period / 2.0 - $core_latest}] $core_scan_out
+set_output_delay {*}$core_outside -max [expr {$core_scan_budget - $core_latest}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out
 
 # Scan chain 7 on the control clock

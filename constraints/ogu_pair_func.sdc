@@ -17,4 +17,7 @@ set_case_analysis 0 [get_ports scan_en]
 # The reset synchronisers are only bypassed for test.
 set_case_analysis 0 [get_ports test_mode]
 
+# Each ogu macro leaves 489 ps of the core period to its neighbour on the chain.
+set chain_budget 489
+
 source [file join [file dirname [info script]] ogu_pair_common.sdc]

@@ -16,4 +16,7 @@ set_case_analysis 1 [get_ports scan_en]
 # The macros' views time no arc from test_mode, so the pair holds it off here too.
 set_case_analysis 0 [get_ports test_mode]
 
+# The chain budget of the functional mode (ogu_pair_func.sdc).
+set chain_budget 489
+
 source [file join [file dirname [info script]] ogu_pair_common.sdc]

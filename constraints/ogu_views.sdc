@@ -11,7 +11,7 @@ if {![info exists ::clock_tree_built]} { set ::clock_tree_built 1 }
 if {![info exists ::views_ideal_ports]} { set ::views_ideal_ports 0 }
 set views_clock_ports {core_clk ctrl_clk}
 
-# Read one mode's constraints, functional by default, with the driving cells left out where needed
+# Read one mode's constraints of the grade, functional by default, with the driving cells left out where needed
 # OpenSTA can neither remove a driving cell nor let set_drive or set_input_transition override it, so the ports
 # are left out of set_driving_cell while the mode's file is read.
 if {![info exists ::views_mode]} { set ::views_mode func }
@@ -25,7 +25,7 @@ proc set_driving_cell {args} {
     if {[llength $ports]} { views_set_driving_cell {*}[lrange $args 0 end-1] $ports }
 }
 try {
-    source [file join [file dirname [info script]] ogu_$::views_mode.sdc]
+    source [file join [file dirname [info script]] ${::grade}_$::views_mode.sdc]
 } finally {
     rename set_driving_cell {}
     rename views_set_driving_cell set_driving_cell

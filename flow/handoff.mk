@@ -1,6 +1,7 @@
 # Hand-off package of the ogu macro
 
-HANDOFF_DIR ?= build/handoff/ogu
+# Each grade has its own package with the same file names, so that a chip takes either folder
+HANDOFF_DIR ?= build/handoff/$(GRADE)
 HANDOFF_VIEWS := ogu.gds ogu.lef ogu_ss.lib ogu_tt.lib ogu_ff.lib ogu_ss_early.lib ogu_tt_early.lib ogu_ff_early.lib ogu.v ogu.spef ogu_func.sdc ogu_shift.sdc ogu.pins
 HANDOFF_FILES := $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
 HANDOFF_MANIFEST := $(HANDOFF_DIR)/MANIFEST.txt
@@ -10,7 +11,7 @@ handoff: $(HANDOFF_MANIFEST)
 
 # Write each mode's constraints as the next level reads them
 $(VIEWS_DIR)/ogu_func.sdc $(VIEWS_DIR)/ogu_shift.sdc: $(VIEWS_DIR)/ogu_%.sdc: $(VIEWS_DB) $(VIEWS_DIR)/ogu.spef \
-		flow/views/mode_sdc.tcl flow/views/libraries.tcl flow/settings.tcl constraints/ogu_views.sdc constraints/ogu_%.sdc \
+		flow/views/mode_sdc.tcl flow/views/libraries.tcl flow/settings.tcl constraints/ogu_views.sdc constraints/$(GRADE)_%.sdc \
 		constraints/ogu_common.sdc
 	$(call run_view,VIEWS_MODE=$* $(VIEWS_OPENROAD) -no_init -exit flow/views/mode_sdc.tcl,sdc_$*)
 
@@ -22,7 +23,7 @@ $(HANDOFF_FILES): $(HANDOFF_DIR)/%: $(VIEWS_DIR)/%
 # Write the manifest with the package
 # Naming a run on the command line rewrites it for that run, even when no file of the package has changed.
 $(HANDOFF_MANIFEST): $(HANDOFF_FILES) flow/handoff_manifest.sh $(if $(filter command line,$(origin RUN)),FORCE)
-	HANDOFF_RUN='$(RUN)' HANDOFF_DB=$(VIEWS_DB) flow/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS)
+	HANDOFF_RUN='$(RUN)' HANDOFF_GRADE=$(GRADE) HANDOFF_DB=$(VIEWS_DB) flow/handoff_manifest.sh $(HANDOFF_DIR) $(HANDOFF_VIEWS)
 
 # Check the package as shipped
 # HANDOFF_CHECKED names a folder that may hold damaged copies of some files, which are checked in their place,

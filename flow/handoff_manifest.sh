@@ -6,7 +6,8 @@ folder=$1
 shift
 manifest=$folder/MANIFEST.txt
 run=${HANDOFF_RUN:-unrecorded}
-database=${HANDOFF_DB:-build/ogu/final.odb}
+grade=${HANDOFF_GRADE:-ogu}
+database=${HANDOFF_DB:-build/$grade/final.odb}
 
 # Record the commit, and whether tracked files differ from it
 commit=$(git rev-parse HEAD)
@@ -17,7 +18,7 @@ echo "handoff: run $run, commit $commit, $tree tree"
 # Write the provenance as comments, then one checksum line a file
 # The comment lines keep the file readable by sha256sum -c, which skips them.
 {
-    echo "# ogu hand-off package"
+    echo "# $grade hand-off package"
     echo "# run $run"
     echo "# commit $commit"
     echo "# tree $tree"

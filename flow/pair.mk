@@ -1,8 +1,9 @@
 # HORTENSIA-OGU pair flow
 
 # Build folder and macro views
-# The pair reads the macro from its hand-off package alone.
-PAIR_BUILD := build/ogu_pair
+# The pair of each grade reads that grade's macro from its hand-off package alone.
+PAIR_LEVEL := $(GRADE)_pair
+PAIR_BUILD := build/$(PAIR_LEVEL)
 PAIR_HASH := $(PAIR_BUILD)/hash
 PAIR_LOGS := $(PAIR_BUILD)/logs
 OGU_VIEWS ?= $(HANDOFF_DIR)
@@ -14,7 +15,7 @@ export OGU_VIEWS
 PAIR_PACKAGE := $(if $(filter $(HANDOFF_DIR),$(OGU_VIEWS)),$(HANDOFF_MANIFEST))
 
 PAIR_COMMON := flow/pair/settings.tcl flow/pair/common.tcl
-PAIR_SDC := $(wildcard constraints/ogu_pair_*.sdc)
+PAIR_SDC := constraints/ogu_pair_common.sdc constraints/$(PAIR_LEVEL)_func.sdc constraints/$(PAIR_LEVEL)_shift.sdc
 PAIR_VIEWS := $(OGU_VIEWS)/ogu.lef $(OGU_VIEWS)/ogu_ss.lib $(OGU_VIEWS)/ogu_ff.lib
 PAIR_PLATFORM := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3

@@ -1,12 +1,13 @@
 # Hand-off views of the ogu macro
 
-VIEWS_DB ?= build/ogu/final.odb
-VIEWS_GDS ?= build/ogu/final.gds
-VIEWS_DIR ?= build/ogu/views
+# Views of the grade's routed macro, under the file names of release 1.0
+VIEWS_DB ?= $(BUILD)/final.odb
+VIEWS_GDS ?= $(BUILD)/final.gds
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_THREADS ?= 2
 VIEWS_OPENROAD ?= openroad
 VIEWS_LOGS := $(VIEWS_DIR)/logs
-VIEWS_COMMON := flow/settings.tcl flow/views/libraries.tcl constraints/ogu_views.sdc constraints/ogu_func.sdc constraints/ogu_common.sdc
+VIEWS_COMMON := flow/settings.tcl flow/views/libraries.tcl constraints/ogu_views.sdc constraints/$(GRADE)_func.sdc constraints/ogu_common.sdc
 
 export VIEWS_DB VIEWS_DIR VIEWS_THREADS
 
@@ -59,16 +60,16 @@ $(VIEWS_DIR)/ogu.gds: $(VIEWS_GDS)
 # Liberty models against the extracted macro
 .PHONY: liberty-vs-extracted
 liberty-vs-extracted: $(foreach corner,ss tt ff,$(VIEWS_DIR)/ogu_$(corner).lib $(VIEWS_DIR)/ogu_$(corner)_early.lib) $(VIEWS_DIR)/ogu.v
-	sta -no_init -no_splash -exit scripts/liberty_vs_extracted.tcl
+	LVE_OUT=$(CHECKS_DIR)/liberty_vs_extracted sta -no_init -no_splash -exit scripts/liberty_vs_extracted.tcl
 
-# Flat timing of the abutted pair
-PAIR_NETLIST ?= build/signoff/ogu_pair/layout/final.v
-PAIR_PARASITICS ?= build/signoff/ogu_pair/parasitics
-OGU_NETLIST ?= build/signoff/ogu/layout/final.v
-OGU_PARASITICS ?= build/signoff/ogu/parasitics
-PAIR_FLAT_SDC ?= constraints/ogu_pair_func.sdc
+# Flat timing of the abutted pair, from the sign-off runs of the grade and its pair
+PAIR_NETLIST ?= build/signoff/$(PAIR_LEVEL)/layout/final.v
+PAIR_PARASITICS ?= build/signoff/$(PAIR_LEVEL)/parasitics
+OGU_NETLIST ?= build/signoff/$(GRADE)/layout/final.v
+OGU_PARASITICS ?= build/signoff/$(GRADE)/parasitics
+PAIR_FLAT_SDC ?= constraints/$(PAIR_LEVEL)_func.sdc
 
 .PHONY: pair-flat-timing
 pair-flat-timing:
 	PAIR_NETLIST=$(PAIR_NETLIST) PAIR_PARASITICS=$(PAIR_PARASITICS) OGU_NETLIST=$(OGU_NETLIST) \
-	    OGU_PARASITICS=$(OGU_PARASITICS) PAIR_SDC=$(PAIR_FLAT_SDC) sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl
+	    OGU_PARASITICS=$(OGU_PARASITICS) PAIR_SDC=$(PAIR_FLAT_SDC) PFT_OUT=$(CHECKS_DIR)/pair_flat_timing sta -no_init -no_splash -exit scripts/pair_flat_timing.tcl

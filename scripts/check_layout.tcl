@@ -156,6 +156,92 @@ result slvt_share [expr {$total > 0 && $share <= $slvt_share_limit}] \
     [format "%.2f%% of %d cells, limit %.0f%%, by flavour %s" [expr {100 * $share}] $total \
         [expr {100 * $slvt_share_limit}] [lsort -stride 2 $counts]]
 
+# Compare the grade's abstract and pin order with release 1.0's package
+# A chip takes either grade in the same slot, so the outline and every pin and supply strap must keep their
+# layers and shapes.
+proc abstract_pins {path} {
+    set input [open $path]
+    set lines [split [read $input] "\n"]
+    close $input
+    set pins [dict create]
+    set pin ""
+    set layer ""
+    foreach line $lines {
+        set line [string trim $line]
+        if {[regexp {^SIZE (\S+) BY (\S+) ;} $line -> width height]} {
+            dict set pins outline [list $width $height]
+        } elseif {[regexp {^PIN (\S+)$} $line -> name]} {
+            set pin $name
+            dict set pins $pin {}
+        } elseif {$pin eq ""} {
+            continue
+        } elseif {$line eq "END $pin"} {
+            set pin ""
+        } elseif {[regexp {^(DIRECTION|USE) (\w+) ;} $line -> key value]} {
+            dict lappend pins $pin "$key $value"
+        } elseif {[regexp {^LAYER (\S+) ;} $line -> name]} {
+            set layer $name
+        } elseif {[regexp {^RECT\s+(.+) ;} $line -> corners]} {
+            dict lappend pins $pin "$layer [lmap value $corners { format %.4f $value }]"
+        }
+    }
+    dict map {pin entries} $pins { lsort $entries }
+}
+
+proc read_lines {path} {
+    set input [open $path]
+    set lines [split [string trimright [read $input] "\n"] "\n"]
+    close $input
+    return $lines
+}
+
+proc missing {paths} {
+    lmap path $paths {
+        if {[file exists $path]} continue
+        set path
+    }
+}
+
+if {$grade ne "ogu"} {
+    set package [expr {[info exists ::env(HANDOFF_DIR)] ? $::env(HANDOFF_DIR) : "build/handoff/$grade"}]
+    set release [expr {[info exists ::env(RELEASE_HANDOFF)] ? $::env(RELEASE_HANDOFF) : "build/handoff/ogu"}]
+
+    set absent [missing [list $package/ogu.lef $release/ogu.lef]]
+    if {[llength $absent]} {
+        result abstract_pins 0 "cannot compare, missing [join $absent {, }]"
+    } else {
+        set ours [abstract_pins $package/ogu.lef]
+        set theirs [abstract_pins $release/ogu.lef]
+        set differing {}
+        foreach name [lsort -unique [concat outline [dict keys $ours] [dict keys $theirs]]] {
+            if {![dict exists $ours $name] || ![dict exists $theirs $name]} {
+                lappend differing "$name:missing"
+            } elseif {[dict get $ours $name] ne [dict get $theirs $name]} {
+                lappend differing $name
+            }
+        }
+        result abstract_pins [expr {[llength $differing] == 0}] [format "outline and %d pins of %s against %s, differing: %s" \
+            [expr {[dict size $ours] - 1}] $package/ogu.lef $release/ogu.lef [join [listed $differing] {, }]]
+    }
+
+    set absent [missing [list $package/ogu.pins $release/ogu.pins]]
+    if {[llength $absent]} {
+        result pin_order 0 "cannot compare, missing [join $absent {, }]"
+    } else {
+        set ours [read_lines $package/ogu.pins]
+        set theirs [read_lines $release/ogu.pins]
+        set first none
+        for {set index 0} {$index < max([llength $ours], [llength $theirs])} {incr index} {
+            if {[lindex $ours $index] ne [lindex $theirs $index]} {
+                set first "line [expr {$index + 1}] '[string trim [lindex $ours $index]]', release 1.0 '[string trim [lindex $theirs $index]]'"
+                break
+            }
+        }
+        result pin_order [expr {$first eq "none" && [llength $ours] > 0}] \
+            "[llength $ours] lines of $package/ogu.pins against $release/ogu.pins, first difference: $first"
+    }
+}
+
 if {$failures} {
     puts "layout: $failures checks failed"
     exit 1

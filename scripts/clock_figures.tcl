@@ -64,9 +64,9 @@ if {$spef_path ne ""} {
 }
 puts "clock: parasitics $parasitics"
 
-# Time the built tree with the functional constraints
+# Time the built tree with the grade's functional constraints
 set ::clock_tree_built 1
-source constraints/ogu_func.sdc
+source constraints/${grade}_func.sdc
 set_propagated_clock [all_clocks]
 
 # Find the registers on the chain ports by walking the netlist through logic, as the flow does

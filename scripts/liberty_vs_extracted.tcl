@@ -5,7 +5,7 @@ proc setting {name default} {
 }
 
 source flow/views/libraries.tcl
-set views_dir [setting VIEWS_DIR build/ogu/views]
+set views_dir [setting VIEWS_DIR $build_dir/views]
 set netlist [setting LVE_NETLIST $views_dir/ogu.v]
 set spef [setting LVE_SPEF $views_dir/ogu.spef]
 set out_dir [setting LVE_OUT build/checks/liberty_vs_extracted]

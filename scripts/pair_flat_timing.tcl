@@ -5,11 +5,12 @@ proc setting {name default} {
 }
 
 source flow/views/libraries.tcl
-set pair_netlist [setting PAIR_NETLIST build/signoff/ogu_pair/layout/final.v]
-set pair_parasitics [setting PAIR_PARASITICS build/signoff/ogu_pair/parasitics]
-set ogu_netlist [setting OGU_NETLIST build/signoff/ogu/layout/final.v]
-set ogu_parasitics [setting OGU_PARASITICS build/signoff/ogu/parasitics]
-set pair_sdc [setting PAIR_SDC constraints/ogu_pair_func.sdc]
+set pair_level ${grade}_pair
+set pair_netlist [setting PAIR_NETLIST build/signoff/$pair_level/layout/final.v]
+set pair_parasitics [setting PAIR_PARASITICS build/signoff/$pair_level/parasitics]
+set ogu_netlist [setting OGU_NETLIST build/signoff/$grade/layout/final.v]
+set ogu_parasitics [setting OGU_PARASITICS build/signoff/$grade/parasitics]
+set pair_sdc [setting PAIR_SDC constraints/${pair_level}_func.sdc]
 set out_dir [setting PFT_OUT build/checks/pair_flat_timing]
 set threads [setting PFT_THREADS 2]
 set instances {u_west u_east}

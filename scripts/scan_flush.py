@@ -29,8 +29,9 @@ def run(command, log):
 
 # Work from the checkout, with every path relative to it
 os.chdir(Path(__file__).absolute().parent.parent)
-netlist = Path(os.environ.get("NETLIST", "build/ogu/final.v"))
-report = Path(os.environ.get("SCAN_REPORT", "build/ogu/reports/scan_chains.txt"))
+grade = os.environ.get("OGU_GRADE", "ogu")
+netlist = Path(os.environ.get("NETLIST", f"build/{grade}/final.v"))
+report = Path(os.environ.get("SCAN_REPORT", f"build/{grade}/reports/scan_chains.txt"))
 work = Path(os.environ.get("SCAN_FLUSH_DIR", "build/checks/scan_flush")) / netlist.stem
 platform = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7"
 work.mkdir(parents=True, exist_ok=True)

@@ -13,9 +13,10 @@ proc read_libraries {} {
     read_liberty $ogu_views/ogu_ss.lib
 }
 
-# Read the functional constraints
+# Read the functional constraints of the grade's pair
 proc read_constraints {} {
-    tee -variable messages [list read_sdc constraints/ogu_pair_func.sdc]
+    global level
+    tee -variable messages [list read_sdc constraints/${level}_func.sdc]
     foreach line [split $messages "\n"] {
         if {[regexp {not found|matched} $line]} { error "constraints: $line" }
     }

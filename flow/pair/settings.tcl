@@ -1,14 +1,19 @@
 # Pair flow settings
 
-# Design and platform
+# Design, speed grade and platform
+# The pair of each grade builds in its own folder from that grade's package: ogu_pair and ogu_fast_pair.
 set design ogu_pair
-set build_dir build/ogu_pair
+set grade [expr {[info exists ::env(OGU_GRADE)] ? $::env(OGU_GRADE) : "ogu"}]
+if {$grade ni {ogu ogu_fast}} { error "settings: unknown speed grade $grade" }
+set level ${grade}_pair
+set build_dir build/$level
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set threads 2
+# Each grade's pair has its own pinned thread count, so that its runs repeat.
+set threads [dict get {ogu 2 ogu_fast 2} $grade]
 
 # Views of the hardened macro, from its hand-off package
 # OGU_VIEWS can point at other views of the same macro, for a start before its package exists.
-set ogu_views [expr {[info exists ::env(OGU_VIEWS)] ? $::env(OGU_VIEWS) : "build/handoff/ogu"}]
+set ogu_views [expr {[info exists ::env(OGU_VIEWS)] ? $::env(OGU_VIEWS) : "build/handoff/$grade"}]
 
 # Libraries
 set lib_dir $platform_dir/lib/NLDM

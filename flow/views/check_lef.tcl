@@ -1,7 +1,8 @@
 # Abstract LEF against the database
 
-set source_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/ogu/final.odb"}]
-set lef_path [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "build/ogu/views/ogu.lef"}]
+set grade [expr {[info exists ::env(OGU_GRADE)] ? $::env(OGU_GRADE) : "ogu"}]
+set source_db [expr {[info exists ::env(VIEWS_DB)] ? $::env(VIEWS_DB) : "build/$grade/final.odb"}]
+set lef_path [expr {[info exists ::env(VIEWS_LEF)] ? $::env(VIEWS_LEF) : "build/$grade/views/ogu.lef"}]
 
 puts "check_lef: $lef_path against $source_db"
 read_db $source_db

@@ -9,8 +9,9 @@ from pathlib import Path
 os.chdir(Path(__file__).absolute().parent.parent.parent)
 chain = int(sys.argv[1]) if len(sys.argv) > 1 else 3
 broken = Path(sys.argv[2] if len(sys.argv) > 2 else "build/checks/scan_flush/broken_chain.v")
-netlist = Path(os.environ.get("NETLIST", "build/ogu/final.v"))
-report = Path(os.environ.get("SCAN_REPORT", "build/ogu/reports/scan_chains.txt"))
+grade = os.environ.get("OGU_GRADE", "ogu")
+netlist = Path(os.environ.get("NETLIST", f"build/{grade}/final.v"))
+report = Path(os.environ.get("SCAN_REPORT", f"build/{grade}/reports/scan_chains.txt"))
 
 # Find the first flop of the chain in the scan report
 first = None

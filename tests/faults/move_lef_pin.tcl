@@ -1,6 +1,7 @@
-# Damage the abstract LEF for its check against the database
+# Damage an abstract LEF for its checks
 
-set path build/ogu/views/ogu.lef
+set grade [expr {[info exists ::env(OGU_GRADE)] ? $::env(OGU_GRADE) : "ogu"}]
+set path [expr {[llength $argv] > 0 ? [lindex $argv 0] : "build/$grade/views/ogu.lef"}]
 set pin {east_data[5]}
 set shift_um 0.064
 

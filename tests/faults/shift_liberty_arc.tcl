@@ -1,6 +1,7 @@
 # Damage the slow Liberty model for the model check
 
-set path build/ogu/views/ogu_ss.lib
+set grade [expr {[info exists ::env(OGU_GRADE)] ? $::env(OGU_GRADE) : "ogu"}]
+set path build/$grade/views/ogu_ss.lib
 set pin {east_data[5]}
 set shift_ps 30.0
 

@@ -1,8 +1,10 @@
 # Damage a placed database for the floorplan check
 
 # Turn the first tile-buffer SRAM upside down, which no floorplan allows
+set grade [expr {[info exists ::env(OGU_GRADE)] ? $::env(OGU_GRADE) : "ogu"}]
+set placed_path build/$grade/4_place.odb
 set db [odb::dbDatabase_create]
-odb::read_db $db build/ogu/4_place.odb
+odb::read_db $db $placed_path
 set block [[$db getChip] getBlock]
 foreach inst [$block getInsts] {
     if {[string match "u_tile_buffer*" [$inst getName]] && [[$inst getMaster] isBlock]} {
@@ -14,4 +16,4 @@ foreach inst [$block getInsts] {
         break
     }
 }
-odb::write_db $db build/ogu/4_place.odb
+odb::write_db $db $placed_path
