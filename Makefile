@@ -194,9 +194,16 @@ ci-early: $(BUILD)/4_place.odb sram-views
 ci-early-pair: build/ogu_pair_early/synth.v
 	$(SIGNOFF) run signoff/ogu_pair.toml --early $< --out build/signoff/ci-early-pair -j $(SIGNOFF_CORES)
 
-# Sign-off of both levels
-# The sign-off command and the project's own checks run one after another, each with its own output folder.
-signoff: gds views sram-views pair-gds
+# Sign-off of both grades and their pairs
+# The grades build side by side at their own pinned thread counts, 8 and 7 of the 15 cores, each up to its pair.
+# Then the sign-off command and the project's own checks run on all four levels, each with its own output folder.
+signoff: sram-views
+	@status=0; \
+	$(MAKE) GRADE=ogu gds views pair-gds & ogu=$$!; \
+	$(MAKE) GRADE=ogu_fast gds views pair-gds & fast=$$!; \
+	wait $$ogu || status=1; \
+	wait $$fast || status=1; \
+	exit $$status
 	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh
 
 # SRAM views for sign-off, without internal power
