@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
-.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-early ci-early-pair cases prior-table picture picture-routed clean FORCE
+.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -177,22 +177,29 @@ check: $(BUILD)/4_place.odb
 ci-flow: check
 
 # Continuous integration
-# Function first, because it needs no layout; then the flow through global placement and the early sign-off on it.
-# The pair's early sign-off reads its netlist, with the macro as a black box, because CI builds no hand-off package.
-# The goals wait for make signoff, because the outline goal is measured on the routed layout.
+# The function checks need no layout, and the bench build dominates them, so the flows of both grades through
+# global placement, the floorplan checks and the early sign-off of all four levels run beside them, one after
+# another. The pairs' early sign-off reads a netlist with the macro as a black box, because CI builds no hand-off
+# package, and that netlist serves both grades. The goals wait for make signoff, because the outline goal is
+# measured on the routed layout.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+CI_SUFFIX := $(if $(filter ogu,$(GRADE)),,-$(GRADE))
 
-ci: ci-function ci-flow ci-early ci-early-pair
+ci: sram-views
+	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function: sram-views
 	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
+ci-layout: ci-flow ci-early ci-early-pair
+	$(MAKE) GRADE=ogu_fast ci-flow ci-early ci-early-pair
+
 ci-early: $(BUILD)/4_place.odb sram-views
-	$(SIGNOFF) run signoff/ogu.toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(GRADE).toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early$(CI_SUFFIX) -j $(SIGNOFF_CORES)
 
 ci-early-pair: build/ogu_pair_early/synth.v
-	$(SIGNOFF) run signoff/ogu_pair.toml --early $< --out build/signoff/ci-early-pair -j $(SIGNOFF_CORES)
+	$(SIGNOFF) run signoff/$(PAIR_LEVEL).toml --early $< --out build/signoff/ci-early-pair$(CI_SUFFIX) -j $(SIGNOFF_CORES)
 
 # Sign-off of both grades and their pairs
 # The grades build side by side at their own pinned thread counts, 8 and 7 of the 15 cores, each up to its pair.
