@@ -324,7 +324,11 @@ Hand-off package
 
 You receive the package as the folder ``build/handoff/ogu``, which
 ``make handoff`` builds from a clean checkout. Check every file against the
-manifest before you use it.
+manifest before you use it. The speed grade ``ogu_fast`` comes as
+``build/handoff/ogu_fast`` (``make handoff GRADE=ogu_fast``) with the same file
+names, so that you swap one folder for the other. Its SDC files carry the
+grade's budgets, and its layout check holds its abstract pins and pin-order
+file to this package.
 
 =================  ==================================================================
 Item               Contents

@@ -171,6 +171,17 @@ The flat timing of the pair runs with ``make pair-flat-timing`` once both
 sign-off runs have written their netlists and extractions; it reads both
 levels' final netlists and SPEF and times the pair at SS and FF.
 
+The pair of the speed grade, ``ogu_fast_pair``, builds with
+``make pair GRADE=ogu_fast`` into ``build/ogu_fast_pair`` from
+``build/handoff/ogu_fast`` alone, and signs off with
+``signoff/ogu_fast_pair.toml``. Its constraints
+(``constraints/ogu_fast_pair_func.sdc`` and ``ogu_fast_pair_shift.sdc``) read
+the same ``ogu_pair_common.sdc`` with an 800 ps ``core_clk``, 24 ps of setup
+uncertainty and a chain budget of 440 ps on each side. In the functional mode
+the scan ports of chains 0 to 6 take the same 440 ps instead of half a period,
+because half of 800 ps is the 400 ps of the latest clock arrival at the
+macros' registers and would leave ``scan_out`` no delay outside the pair.
+
 CI builds no package, so ``make ci-early-pair`` synthesises the pair with
 ``OGU_RTL`` set, which reads each ``ogu`` as a black box with the ports of its
 RTL, into ``build/ogu_pair_early/synth.v``. It then runs

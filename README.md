@@ -104,15 +104,18 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs `signoff run signoff/ogu.toml --only lock,design,bench,coverage,mutants`, the
-flow through global placement with the floorplan check, and the early sign-off
-run on the placed database. CI builds no hand-off package, so it synthesises
-`ogu_pair` with each `ogu` as a black box that has the ports of its RTL
-(`build/ogu_pair_early/synth.v`) and runs the pair's early sign-off on that
-netlist. `make ci-early-pair` runs this part alone. Without the macro's
-Liberty, the pair's early run does not judge the paths into and out of the
-macros. The goals are judged by `make signoff`, because the outline goal is
-measured on the routed layout. Other targets:
+It runs `signoff run signoff/ogu.toml --only lock,design,bench,coverage,mutants`
+and, beside it, for each grade the flow through global placement with the
+floorplan check and the early sign-off run on the placed database. CI builds
+no hand-off package, so it synthesises `ogu_pair` with each `ogu` as a black
+box that has the ports of its RTL (`build/ogu_pair_early/synth.v`) and runs
+the early sign-off of both pairs on that netlist. `make ci-early-pair` runs
+this part alone. Without the macro's Liberty, the pairs' early runs do not
+judge the paths into and out of the macros. The goals are judged by `make signoff`, because the outline goal is
+measured on the routed layout. Other targets, each for release 1.0 unless
+you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
+`build/ogu_fast`, `build/handoff/ogu_fast`, `build/ogu_fast_pair` and
+`build/ogu_fast/checks`:
 
 | Target | Result |
 |---|---|
@@ -125,7 +128,7 @@ measured on the routed layout. Other targets:
 | `make check-layout`, `clock-figures`, `scan-flush`, `reset-four-state`, `liberty-vs-extracted` | the project's own checks, in `build/checks/` |
 | `make bench-clocks` | every test of both testbenches at fourteen clock settings, in `build/checks/bench_clocks/` |
 | `make pair-gds` | the `ogu_pair` level in `build/ogu_pair/` |
-| `make signoff` | both levels built, `signoff run` on each, every project check, and `build/signoff/summary.txt` |
+| `make signoff` | both grades and their pairs built side by side, `signoff run` on each of the four levels, every project check of both grades, and `build/signoff/summary.txt` |
 | `make check` | the floorplan and scan check on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make prior-table` | regenerates `rtl/ogu_prior_rom.sv` |
