@@ -369,7 +369,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Buffer the inputs short of hold
 foreach name $input_pads {
-    set net [get_nets -of_objects [get_ports $name]]
+    set net [get_nets [[[$block findBTerm $name] getNet] getName]]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net $net -buffer_name [clock_adjust::unique_name input_hold] \
         -net_name [clock_adjust::unique_name input_hold_net]
 }
