@@ -11,8 +11,8 @@ found the plan silent on a point that the flow or the constraints already
 handle, the fix column says where. G1 to G3 come from the review of the plan
 for the 1.25 GHz grade. G1 is fixed ahead of the grade because the testbench
 cannot change once that work starts. G2 and G3 changed the grade's limits and
-constraints before the limits were locked, and the runs that cover them have
-not been made yet. Bench runs are named by their ``+test`` plusarg, as listed
+constraints before the limits were locked. Run r14 covers G2, and shows G3
+still open. Bench runs are named by their ``+test`` plusarg, as listed
 in :doc:`verification`.
 
 .. list-table::
@@ -269,7 +269,8 @@ in :doc:`verification`.
        rail as 1.1% in the block (about 0.90% expected) and 0.9% in the pair
        (about 0.86%). :doc:`plan`, section Power and IR drop, derives both.
      - signoff power and ir checks on ``ogu_fast`` and ``ogu_fast_pair``,
-       not yet run
+       run r14: 0.80% at 35.3 mW in the block and 0.857% at 70.9 mW in the
+       pair, both passing
    * - G3
      - The pair times ``west_*`` from the latest arrival that a neighbour may
        have (400 ps after its clock pin), while the receiving macro captures
@@ -285,5 +286,7 @@ in :doc:`verification`.
        clock arrives before the 400 ps that the pair assumes.
        :doc:`plan`, section Chain budget in the pair, derives it.
      - sign-off of ``ogu_fast_pair`` on the models and
-       ``make pair-flat-timing`` at SS and FF of ``ogu_fast_pair``, not yet
-       run
+       ``make pair-flat-timing`` at SS and FF of ``ogu_fast_pair``, run r14:
+       not closed. Setup fails by up to 24.4 ps at the west chain registers
+       and 59.3 ps at the scan inputs of ``u_west`` at SS, behind the hold
+       pads that the pair adds at its inputs (listed in ``signoff/pending``)

@@ -583,12 +583,11 @@ floorplan of :doc:`pair`.
 You build the grade by setting ``GRADE=ogu_fast`` on the make command line.
 The same flow scripts then run into ``build/ogu_fast`` with the constraints
 ``constraints/ogu_fast_func.sdc`` and ``constraints/ogu_fast_shift.sdc``. A
-tile still takes 2,400 cycles, which is 1.92 us instead of 2.13 us, and a beat
-crosses a row of eight in 24 cycles, 19.2 ns instead of 21.3 ns.
+tile may still take up to 2,400 cycles, which is 1.92 us instead of 2.13 us,
+and a beat crosses a row of eight in 24 cycles, 19.2 ns instead of 21.3 ns.
 
-No run of the grade has been made yet. The figures below that are not limits
-come from the runs of release 1.0, scaled to 800 ps, and they are estimates
-until the grade's own runs measure them.
+The power and IR figures below are estimates scaled from the runs of release
+1.0. Run r14, the grade's first routed build, measures them (see its record).
 
 Budgets at 800 ps
 ~~~~~~~~~~~~~~~~~
@@ -644,12 +643,12 @@ pair read 0.771% at 63.8 mW, of which 0.2 mW were its own cells. Two
 splits the 2% a rail as 1.1% in the block and 0.9% in the pair's M8 and M9
 grid.
 
-=================================  ===========  ================  =============  ==================
-Level                              Limit, 1.0   Run r12           Limit, grade   Estimate, grade
-=================================  ===========  ================  =============  ==================
-block, M1 to M7                    1.2%         0.81%, 31.8 mW    1.1%           0.90%, 35.4 mW
-pair grid, bumps to the M7 straps  0.8%         0.77%, 63.8 mW    0.9%           0.86%, 71.0 mW
-=================================  ===========  ================  =============  ==================
+=================================  ===========  ================  =============  ===============  ================
+Level                              Limit, 1.0   Run r12           Limit, grade   Estimate, grade  Run r14
+=================================  ===========  ================  =============  ===============  ================
+block, M1 to M7                    1.2%         0.81%, 31.8 mW    1.1%           0.90%, 35.4 mW   0.80%, 35.3 mW
+pair grid, bumps to the M7 straps  0.8%         0.77%, 63.8 mW    0.9%           0.86%, 71.0 mW   0.857%, 70.9 mW
+=================================  ===========  ================  =============  ===============  ================
 
 The pair is the tighter level. Its grid holds 0.9% up to about
 (63.8 x 0.9 / 0.771 - 0.2) / 2 = 37.1 mW a macro, 5% above this estimate. A
@@ -695,64 +694,52 @@ still pass. The sign-off of ``ogu_fast_pair`` on the
 models and ``make pair-flat-timing`` at SS and FF check the 480 ps, hold
 included.
 
+Run r14 shows that 480 ps does not close the pair yet. The pair's least
+input delays (200 ps on ``west_*``, 170 ps on ``scan_in``) are the
+neighbour's earliest change at FF, and they also hold at SS, where the
+grade's hold arcs are largest. The pair's repair then pads the macro inputs
+for hold at SS, and the pads take the setup that the 40 ps left. Flat timing
+misses setup by up to 24.4 ps at the west chain registers and 59.3 ps at the
+scan inputs of ``u_west``. The open item and its figures stand in
+``signoff/pending``.
+
 Vt plan
 ~~~~~~~
 
 At 800 ps a path between registers loses 89 ps of period and gets back
 2.67 ps of uncertainty. Every endpoint with less than 86.3 ps of setup slack
-at SS in run r12 must therefore gain. Run r12 closed at +6.6 ps. A west chain
-input loses 77.3 ps, because its input delay falls by 9 ps to 480 ps, and an
-east chain output loses 37.3 ps, because its output delay falls by 49 ps.
+at SS in run r12 must therefore gain. A west chain input loses 77.3 ps,
+because its input delay falls by 9 ps to 480 ps, and an east chain output
+loses 37.3 ps, because its output delay falls by 49 ps.
 
 At SS an SLVT gate is about 30% faster than an RVT gate and 15% faster than an
-LVT gate, and the clock-to-output of an SLVT flop is about 15 ps shorter than
-that of an LVT flop. SLVT is placed on the cones of the path classes below,
-the flops that launch them included, while repair elsewhere keeps to RVT and
-LVT. The clock tree keeps its SLVT buffers and gates. These classes are
-expected to need SLVT:
-
-========================  ===============================================  ==========================================
-Class                     Path                                             SLVT on
-========================  ===============================================  ==========================================
-egress result mux         egress read pointer through the result mux to    the pointer flops and the mux cone
-                          the east chain register
-lane bank request         frame's ego offset through the position add to   the add, the carry into the cell and the
-                          the lane's request register                      ego offset flops
-particle SRAM address     egress issue count to the particle SRAM          the count flops and the address logic
-                          address
-egress entries            particle store unload data, and each lane's      the launching flops and the buffers of
-                          exit request (fan-out of about 1,000), to the    the exit request
-                          egress queue entries
-scatter bank loop         regfile read through forward, field select and   forward, field select and add
-                          add to the write port
-east chain register       clock to ``east_*``, within 336 ps               the 137 east register flops
-========================  ===============================================  ==========================================
+LVT gate, and it leaks far more, so SLVT is kept for what LVT and RVT cannot
+close. Synthesis maps the logic for 800 ps from LVT and RVT cells, with LVT
+flops. Each repair stage (placement, clock tree, global route) first repairs
+setup with LVT and RVT only, and then once more with SLVT allowed, which swaps
+only the cells of the paths still failing. The ECO on the routed block uses
+no SLVT. The clock tree and its gates are SLVT in both grades.
 
 The SRAM parts of a path do not get faster with the Vt of the cells around
 them. The read (about 240 ps) and the setup (about 55 ps) come from the
-typical views with the 10% derate. In the scatter bank loop they take 295 of
-the 720 ps at RVT, which leaves only 776 - 720 = 56 ps for wires and the error
-of the estimate. With its forward, field select and add in SLVT, the loop's
-logic falls from 425 ps to about 0.70 x 425 = 298 ps, and the loop takes about
-240 + 298 + 55 = 593 ps. This holds only while the add and forward logic sits
-close to the regfile pins, because wire delay does not change with the Vt.
+typical views with the 10% derate, so the paths through an SRAM pin are the
+ones that a Vt swap helps least. Those are the classes that bind in the
+grade:
 
-The lane request and grant path was estimated at about 800 ps at RVT for
-release 1.0, above the 776 ps of the grade, but it is not among the classes
-above. Its slack in the grade's first placement shows whether it joins them.
+=======================================  ==============================================  =============
+Class                                    Worst path in run r14                           Slack at SS
+=======================================  ==============================================  =============
+particle SRAM write                      ingress load beat to a particle SRAM input      +3.4 ps
+scatter bank loop                        bank regfile read to the bank's last word       +3.6 ps
+egress result mux                        egress read pointer to the result data          +5.2 ps
+=======================================  ==============================================  =============
 
-Faster cells also shorten hold paths at FF, where run r12 had +5.0 ps. SLVT
-therefore goes only to cells on a path that fails setup, and hold repair runs
-after the swap. The SLVT east registers shorten the link's hold path (+72.5 ps
-at FF in run r12's flat timing) and the macro's earliest clock-to-output
-(226 ps at FF with OCV in run r10), below which the pair sets the least input
-delay of ``west_*`` at 200 ps. The grade's models and the flat timing at FF
-show whether 200 ps still holds.
-
-``make check-layout`` holds SLVT to 35% of cells. In run r12 the clock tree
-alone took 1,190 of 44,938 cells (2.65%). 35% of that count is 15,728 cells,
-which leaves about 14,500 for the cones. The measured share is given in the
-run record of the grade, with the flops that were swapped.
+In run r14 the passes with SLVT allowed swapped only four logic cells (an
+inverter, a NAND, an XOR and an XNOR), so nearly every SLVT cell is the
+tree's: 1,199 of 45,754 cells (2.6%), of which 1,195 are clock buffers, gates
+and loads. Hold at FF is therefore met with the same cells and repair margins
+as in release 1.0 (+0.7 ps at a particle SRAM data input at sign-off).
+``make check-layout`` holds SLVT to 35% of cells.
 
 The RTL stays frozen at ``527f125`` for the grade. If a class cannot close by
 implementation, an RTL change needs its timing report as the reason, and both

@@ -23,8 +23,8 @@ against the core clock in some runs, and CI runs the early sign-off of both
 levels. Run r13 (`make signoff` at commit `5eb1ae5` on r12's build) gives
 `SIGNOFF PASS` on both levels with the new testbenches and r12's figures, and
 `signoff run --release` passes on both levels at commit `ac6c0b5`, which is
-release 1.0.1 (`doc/release.rst`). Nothing is open, so the repository holds no
-`signoff/pending`. The records are `runs/r12_release_candidate.rst` and
+release 1.0.1 (`doc/release.rst`). The items in `signoff/pending` belong to
+the speed grade below, and none to release 1.0. The records are `runs/r12_release_candidate.rst` and
 `runs/r13_release_1_0_1.rst`. Every figure below names the run that measured
 it, and r12's macro is byte-identical to r11's up to its final database.
 
@@ -67,6 +67,32 @@ SRAM path and every IR figure below is an estimate.
 The `ogu_pair` level signs off with setup +20.4 ps and hold +8.7 ps at SS on
 the models. Known weaknesses, the two surviving mutants among them, are listed
 in `doc/verification.rst` and `doc/release.rst`.
+
+## Speed grade `ogu_fast` (release 1.1, in progress)
+
+`ogu_fast` hardens the same RTL for a 1.25 GHz core clock (800 ps at SS) as a
+drop-in for the same slot: same outline, pins, pin order and M7 straps.
+`make GRADE=ogu_fast ...` builds it with the same flow scripts in
+`build/ogu_fast`, its package in `build/handoff/ogu_fast` and its pair
+`ogu_fast_pair` in `build/ogu_fast_pair`. Its first build, run r14 in the
+working checkout at commit `21f0743` (`runs/r14_fast_grade_first_build.rst`),
+is not a recorded run, so neither grade level is signed off yet:
+`ogu_fast` passes every sign-off check but `record`, and `ogu_fast_pair` fails
+setup at the inputs of `u_west`. Release 1.1 is not made.
+
+| Target | Limit | `ogu_fast`, run r14 | Check |
+|---|---|---|---|
+| Core clock at SS, OCV 5%, 3% uncertainty | 800 ps | worst setup slack +3.4 ps | sign-off |
+| Hold at SS and FF | no negative slack | +9.8 ps at SS, +0.7 ps at FF | sign-off |
+| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles at 0.800 ns | sign-off bench |
+| SLVT share | at most 35% | 2.62% of 45,769 cells | `make check-layout GRADE=ogu_fast` |
+| Abstract pins and pin order | equal to release 1.0's | equal (413 pins, 466 lines) | `make check-layout GRADE=ogu_fast` |
+| Clock insertion, skew, port registers | 350, 80, 25 ps | 298.1 ps, 61.7 ps, 19.5 ps at worst | `make clock-figures GRADE=ogu_fast` |
+| Static IR drop | 1.1% in the block | 0.80% at 35.3 mW (estimate) | sign-off |
+| Pair IR drop | 0.9% | 0.857% at 70.9 mW (estimate) | pair sign-off |
+| Timing models against the layout | within 10 ps | worst 1.12 ps at SS, 0.72 at TT, 0.55 at FF | `make liberty-vs-extracted GRADE=ogu_fast` |
+| Abutted pair, flat | setup and hold at SS, hold at FF | setup -59.3 ps at SS (open), hold +9.5 ps at SS and +0.7 ps at FF | `make pair-flat-timing GRADE=ogu_fast` |
+| Scan flush, four-state reset | every chain, no unknown output | pass | `make scan-flush`, `reset-four-state` |
 
 ## Hand-off package
 
