@@ -183,7 +183,13 @@ from r12's in a few hundred to 1,797 bytes, while the DEF written from
 differing bytes lie in the order of entries of some lists in the database,
 not in placement or wiring. The cause was not traced. ``signoff run
 signoff/ogu.toml`` on that rebuilt database, in the same clone after ``make
-views handoff``, is given in the README.
+views handoff``, passes with every figure of the record unchanged:
+
+.. code-block:: text
+
+   PASS  faults       13 of 13 items passed
+   PASS  record       18 of 18 items passed
+   SIGNOFF PASS ogu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, levels
 
 Not checked
 -----------

@@ -78,7 +78,10 @@ drop-in for the same slot: same outline, pins, pin order and M7 straps.
 working checkout at commit `21f0743` (`runs/r14_fast_grade_first_build.rst`),
 is not a recorded run, so neither grade level is signed off yet:
 `ogu_fast` passes every sign-off check but `record`, and `ogu_fast_pair` fails
-setup at the inputs of `u_west`. Release 1.1 is not made.
+setup at the inputs of `u_west`. Release 1.1 is not made. Release 1.0,
+rebuilt at the same commit in a fresh clone, gives `final.def` and `final.v`
+identical to r12's and `SIGNOFF PASS ogu` (29 checks, the record's figures
+unchanged).
 
 | Target | Limit | `ogu_fast`, run r14 | Check |
 |---|---|---|---|
