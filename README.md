@@ -96,6 +96,10 @@ unchanged).
 | Timing models against the layout | within 10 ps | worst 1.12 ps at SS, 0.72 at TT, 0.55 at FF | `make liberty-vs-extracted GRADE=ogu_fast` |
 | Abutted pair, flat | setup and hold at SS, hold at FF | setup -59.3 ps at SS (open), hold +9.5 ps at SS and +0.7 ps at FF | `make pair-flat-timing GRADE=ogu_fast` |
 | Scan flush, four-state reset | every chain, no unknown output | pass | `make scan-flush`, `reset-four-state` |
+| Bench clocks | every test at fourteen clock settings | 489 and 321 runs pass | `make bench-clocks GRADE=ogu_fast` |
+
+CI, with the early sign-off of all four levels, passed in 1,046 s on a clean
+clone of commit `79eb1f7`.
 
 ## Hand-off package
 
