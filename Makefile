@@ -203,7 +203,9 @@ ci-early-pair: build/ogu_pair_early/synth.v
 
 # Sign-off of both grades and their pairs
 # The grades build side by side at their own pinned thread counts, 8 and 7 of the 15 cores, each up to its pair.
-# Then the sign-off command and the project's own checks run on all four levels, each with its own output folder.
+# Then the sign-off command and the project's own checks run on all four levels, each with its own output folder,
+# the two grades side by side: each grade's sign-off runs take half of SIGNOFF_ALL_CORES, and its checks two more.
+SIGNOFF_ALL_CORES ?= 10
 signoff: sram-views
 	@status=0; \
 	$(MAKE) GRADE=ogu gds views pair-gds & ogu=$$!; \
@@ -211,7 +213,7 @@ signoff: sram-views
 	wait $$ogu || status=1; \
 	wait $$fast || status=1; \
 	exit $$status
-	SIGNOFF_CORES=$(SIGNOFF_CORES) scripts/signoff_all.sh
+	SIGNOFF_CORES=$(SIGNOFF_ALL_CORES) scripts/signoff_all.sh
 
 # SRAM views for sign-off, without internal power
 SRAM_VIEWS := build/sram_views/fakeram_256x128.lib build/sram_views/fakeregfile_128x64.lib

@@ -35,12 +35,31 @@ set core_earliest 170
 set ctrl_latest 150
 set ctrl_earliest 70
 
+# Least input delays by corner
+# The figures above and the chain's least delay below are the neighbours' earliest change at FF. Where the
+# mode's file gives figures for each corner's role (core_earliest_by_role, chain_least_by_role), a session
+# takes those of its corner, since every neighbour is then at that corner too. Sign-off names the corner's
+# role (SIGNOFF_ROLE), and a flow or script session names it in pair_role; a session that names none is
+# refused.
+set chain_least 200
+if {[info exists core_earliest_by_role] || [info exists chain_least_by_role]} {
+    if {[info exists ::SIGNOFF_ROLE]} {
+        set pair_role $::SIGNOFF_ROLE
+    } elseif {[info exists ::pair_role]} {
+        set pair_role $::pair_role
+    } else {
+        error "ogu_pair_common.sdc: the mode has least delays for each corner, so the session must name its corner's role"
+    }
+    if {[info exists core_earliest_by_role]} { set core_earliest [dict get $core_earliest_by_role $pair_role] }
+    if {[info exists chain_least_by_role]} { set chain_least [dict get $chain_least_by_role $pair_role] }
+}
+
 # Chain in and out
 # The neighbours are macros of the same grade, and each leaves the other the chain budget of the mode's file.
-# A neighbour's chain outputs change no earlier than 200 ps after the pin, below the macro's earliest
+# A neighbour's chain outputs change no earlier than 200 ps after the pin at FF, below the macro's earliest
 # clock-to-output at FF with OCV (226 ps), which sets the least input delay.
 set_input_delay {*}$core_outside -max [expr {$chain_budget + $core_latest}] [get_ports west_*]
-set_input_delay {*}$core_outside -min 200 [get_ports west_*]
+set_input_delay {*}$core_outside -min $chain_least [get_ports west_*]
 set_output_delay {*}$core_outside -max [expr {$chain_budget - $core_latest}] [get_ports east_*]
 set_output_delay {*}$core_outside -min 0 [get_ports east_*]
 
@@ -52,11 +71,12 @@ set_input_delay {*}$ctrl_outside -min $ctrl_earliest $axi_inputs
 set_output_delay {*}$ctrl_outside -max [expr {711 - $ctrl_latest}] $axi_outputs
 set_output_delay {*}$ctrl_outside -min 0 $axi_outputs
 
-# Scan chains 0 to 6 on the core clock, with half a period each side unless the mode's file sets another budget
+# Scan chains 0 to 6 on the core clock, with half a period each side unless the mode's file sets other budgets
 if {![info exists core_scan_budget]} { set core_scan_budget [expr {$core_period / 2.0}] }
+if {![info exists core_scan_in_budget]} { set core_scan_in_budget $core_scan_budget }
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$core_outside -max [expr {$core_scan_budget + $core_latest}] $core_scan_in
+set_input_delay {*}$core_outside -max [expr {$core_scan_in_budget + $core_latest}] $core_scan_in
 set_input_delay {*}$core_outside -min $core_earliest $core_scan_in
 set_output_delay {*}$core_outside -max [expr {$core_scan_budget - $core_latest}] $core_scan_out
 set_output_delay {*}$core_outside -min 0 $core_scan_out

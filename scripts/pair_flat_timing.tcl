@@ -56,7 +56,9 @@ proc time_corner {corner} {
     # Read the pair's constraints, with its port budgets counted from the clock pins
     # The pair has no registers of its own, so its budgets count from its clock pins and add the macros' latency
     # themselves. In the flat netlist at_mean_arrival would find the macros' registers and count it twice.
+    # The corner's role picks the pair's least input delays for this corner.
     set ::clock_tree_built 0
+    set ::pair_role [dict get {SS slow TT typical FF fast} $corner]
     read_sdc $pair_sdc
     set_propagated_clock [all_clocks]
 

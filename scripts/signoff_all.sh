@@ -7,14 +7,15 @@ set -u -o pipefail
 unset MAKEFLAGS MFLAGS
 export OGU_GRADE=ogu
 
-cores=${SIGNOFF_CORES:-8}
+# Each grade's runs take half of the cores, since the two grades are signed off side by side
+cores=${SIGNOFF_CORES:-10}
+grade_cores=$(( cores / 2 ))
 out=build/signoff
 mkdir -p $out $out/ogu_fast_checks
 summary=$out/summary.txt
 : > $summary
-failed=0
 
-# Run one step, keep its log, and note its exit status
+# Run one step, keep its log, and note its exit status; return that status
 step() {
     local name=$1
     shift
@@ -24,7 +25,7 @@ step() {
     local status=${PIPESTATUS[0]}
     local verdict=$(grep -E '^SIGNOFF (PASS|OPEN|PARTIAL|FAIL|ERROR)' $out/$name.log | tail -1)
     printf '%-24s exit %d  %4d s  %s\n' $name $status $(( $(date +%s) - start )) "$verdict" | tee -a $summary
-    [ $status -eq 0 ] || failed=1
+    return $status
 }
 
 # Run the project's checks of one grade, one after another at two threads each
@@ -33,32 +34,41 @@ step() {
 checks() {
     local prefix=$1
     shift
-    step ${prefix}scan_flush make -s scan-flush "$@"
-    step ${prefix}reset_four_state make -s reset-four-state "$@"
-    step ${prefix}bench_clocks env BENCH_CLOCKS_JOBS=2 make -s bench-clocks "$@"
-    step ${prefix}check_layout make -s check-layout "$@"
-    step ${prefix}clock_figures make -s clock-figures "$@"
-    step ${prefix}liberty_vs_extracted make -s liberty-vs-extracted "$@"
-    [ $failed -eq 0 ]
+    local failed=0
+    step ${prefix}scan_flush make -s scan-flush "$@" || failed=1
+    step ${prefix}reset_four_state make -s reset-four-state "$@" || failed=1
+    step ${prefix}bench_clocks env BENCH_CLOCKS_JOBS=2 make -s bench-clocks "$@" || failed=1
+    step ${prefix}check_layout make -s check-layout "$@" || failed=1
+    step ${prefix}clock_figures make -s clock-figures "$@" || failed=1
+    step ${prefix}liberty_vs_extracted make -s liberty-vs-extracted "$@" || failed=1
+    return $failed
 }
 
-# Run each grade's checks beside the sign-off runs, release 1.0's levels first and then ogu_fast's
-# Each pair's run reads its macro's report. The pair's flat timing waits for both runs of its grade: started
-# beside them, it found the pair's netlist and extraction missing.
-checks "" > $out/checks.log 2>&1 &
-checks_pid=$!
-checks ogu_fast_checks/ GRADE=ogu_fast > $out/ogu_fast_checks/checks.log 2>&1 &
-fast_checks_pid=$!
+# Sign off one grade with its checks beside: its macro, then its pair, which reads the macro's report, then the
+# pair's flat timing. The flat timing waits for the checks too: started beside them, it found the pair's netlist
+# and extraction missing.
+grade() {
+    local macro=$1 pair=$2 prefix=$3 log=$4
+    shift 4
+    local failed=0
+    checks "$prefix" "$@" > $log 2>&1 &
+    local checks_pid=$!
+    step $macro signoff run signoff/$macro.toml --out $out/$macro -j $grade_cores ${SIGNOFF_ARGS:-} || failed=1
+    step $pair signoff run signoff/$pair.toml --out $out/$pair -j $grade_cores ${SIGNOFF_ARGS:-} || failed=1
+    wait $checks_pid || failed=1
+    step ${prefix}pair_flat_timing make -s pair-flat-timing "$@" || failed=1
+    return $failed
+}
 
-step ogu signoff run signoff/ogu.toml --out $out/ogu -j $cores ${SIGNOFF_ARGS:-}
-step ogu_pair signoff run signoff/ogu_pair.toml --out $out/ogu_pair -j $cores ${SIGNOFF_ARGS:-}
-wait $checks_pid || failed=1
-step pair_flat_timing make -s pair-flat-timing
+# Both grades side by side
+grade ogu ogu_pair "" $out/checks.log > $out/grade_ogu.log 2>&1 &
+ogu_pid=$!
+grade ogu_fast ogu_fast_pair ogu_fast_checks/ $out/ogu_fast_checks/checks.log GRADE=ogu_fast > $out/grade_ogu_fast.log 2>&1 &
+fast_pid=$!
 
-step ogu_fast signoff run signoff/ogu_fast.toml --out $out/ogu_fast -j $cores ${SIGNOFF_ARGS:-}
-step ogu_fast_pair signoff run signoff/ogu_fast_pair.toml --out $out/ogu_fast_pair -j $cores ${SIGNOFF_ARGS:-}
-wait $fast_checks_pid || failed=1
-step ogu_fast_checks/pair_flat_timing make -s pair-flat-timing GRADE=ogu_fast
+failed=0
+wait $ogu_pid || failed=1
+wait $fast_pid || failed=1
 
 echo "signoff_all: summary in $summary"
 cat $summary

@@ -96,11 +96,16 @@ VSS = [
 # clock at the macros' registers, where the macros' own budgets count from: 150 to 400 ps for core_clk and
 # 70 to 150 ps for ctrl_clk after the pin, taking the harder bound on each side.
 
-# Chain: 440 ps each way, as between two ogu_fast macros. The least input delay stays at release 1.0's 250 ps,
-# and the flat timing of the pair checks hold across the abutment with the grade's own netlist.
+# Least input delays differ between the corners: the constraints give the chain 200 ps at FF and 320 ps at
+# SS, and core_clk's scan inputs 170 and 260 ps, each below the neighbours' earliest change at that corner
+# (ogu_fast_pair_func.sdc). An entry here holds every corner to one figure, so each first figure below is the
+# SS one, and the FF figures stand in the constraints alone.
+
+# Chain: 440 ps each way, as between two ogu_fast macros. The flat timing of the pair checks hold across the
+# abutment with the grade's own netlist.
 [[timing.port]]
 name = "west_*"
-input_ns = [0.25, 0.840]
+input_ns = [0.32, 0.840]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
@@ -125,8 +130,9 @@ output_ns = [0.0, 0.561]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 8
 
-# Scan: half a period of the chain's clock each way, in both modes, but for chains 0 to 6 in func. Half of
-# 800 ps is the latest clock arrival, so those take the chain's 440 ps instead (ogu_fast_pair_func.sdc).
+# Scan: half a period of the chain's clock each way, in both modes, but for the outputs of chains 0 to 6 in
+# func. Half of 800 ps is the latest clock arrival, so those take the chain's 440 ps instead
+# (ogu_fast_pair_func.sdc).
 [[timing.port]]
 name = "scan_in[7]"
 modes = ["func"]
@@ -142,7 +148,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.17, 0.840]
+input_ns = [0.26, 0.800]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -166,7 +172,7 @@ load_ff = 4
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [0.17, 5.4]
+input_ns = [0.26, 5.4]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

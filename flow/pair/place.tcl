@@ -2,17 +2,8 @@
 
 source flow/pair/common.tcl
 
-# Read the slow and the fast corner
-suppress_message STA 1212
-define_corners slow fast
-foreach lib [concat [liberty_files $vt_flavours SS] [list $ogu_views/ogu_ss.lib]] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat [liberty_files $vt_flavours FF] [list $ogu_views/ogu_ff.lib]] {
-    read_liberty -corner fast $lib
-}
-read_db $build_dir/3_pdn.odb
-read_constraints
+# Read the slow and the fast corner, each with its constraints
+read_corners $build_dir/3_pdn.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
@@ -23,9 +14,11 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # Buffer every port that is not a clock
-# Free the test inputs first, because buffer_ports skips an input under case analysis.
+# Free the test inputs first, in both corners' modes, because buffer_ports skips an input under case analysis.
 puts "place: buffering the ports"
-unset_case_analysis [get_ports {scan_en test_mode}]
+in_each_mode {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
 buffer_ports -inputs -outputs
 
 # Place for wire length
@@ -82,7 +75,9 @@ foreach buffer $clock_buffers {
 
 # Repair slew, capacitance, fanout and long wires
 # Hold waits for global routing, because the placement estimate takes the clock branches for signal wires.
-set_propagated_clock [all_clocks]
+in_each_mode {
+    set_propagated_clock [all_clocks]
+}
 set_dont_touch [get_nets {core_clk_trunk ctrl_clk_trunk}]
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length

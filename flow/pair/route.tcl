@@ -2,19 +2,9 @@
 
 source flow/pair/common.tcl
 
-# Read the slow and the fast corner
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners slow fast
-foreach lib [concat [liberty_files $vt_flavours SS] [list $ogu_views/ogu_ss.lib]] {
-    read_liberty -corner slow $lib
-}
-foreach lib [concat [liberty_files $vt_flavours FF] [list $ogu_views/ogu_ff.lib]] {
-    read_liberty -corner fast $lib
-}
-read_db $build_dir/4_place.odb
+# Read the slow and the fast corner, each with its constraints, on the built tree
 set ::clock_tree_built 1
-read_constraints
+read_corners $build_dir/4_place.odb
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
 set_dont_use [get_lib_cells $resizer_dont_use]

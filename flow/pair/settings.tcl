@@ -86,11 +86,21 @@ set max_routing_layer M7
 set clock_routing_layers M6-M7
 set place_density 0.5
 set max_wire_length 60
+# Constraints by corner
+# ogu_fast_pair's least input delays differ between the corners, so its timing sessions read the constraints
+# once for each corner, into a mode of its own (read_corners in common.tcl). ogu_pair's constraints are the
+# same at every corner, and it keeps the one set of constraints for both corners that release 1.0 was built with.
+set corner_modes [dict get {ogu 0 ogu_fast 1} $grade]
+
 # Margins for repair on global routes
 # The global routes read hold at the macro inputs about 10 ps better than the extracted layout does (10.1 ps
-# on the global routes against 0.6 ps extracted, at SS), so hold is repaired to 20 ps.
+# on the global routes against 0.6 ps extracted, at SS), so ogu_pair repairs hold to 20 ps. In ogu_fast_pair
+# hold at SS has 14 ps and more to spare at the slow corner's least delays, and FF binds. There each picosecond
+# of pad costs almost three at SS on the setup of the scan inputs. With 20 ps, and the chain's budget of 440 ps
+# on the scan inputs, setup at SS read -40.6 ps on the global routes (run r15); the grade's pair repairs hold to
+# 10 ps, which sign-off read as +1.5 ps at FF.
 set setup_margin 10
-set hold_margin 20
+set hold_margin [dict get {ogu 20 ogu_fast 10} $grade]
 set resizer_dont_use {*/*x1p*_ASAP7* */*xp*_ASAP7* */ICG* */DFF* */SDF* */DHL* */DLL* */*_ASAP7_75t_SL}
 set fill_cells {}
 foreach flavour $vt_flavours {
