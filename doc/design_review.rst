@@ -11,8 +11,8 @@ found the plan silent on a point that the flow or the constraints already
 handle, the fix column says where. G1 to G3 come from the review of the plan
 for the 1.25 GHz grade. G1 is fixed ahead of the grade because the testbench
 cannot change once that work starts. G2 and G3 changed the grade's limits and
-constraints before the limits were locked. Run r14 covers G2, and shows G3
-still open. Bench runs are named by their ``+test`` plusarg, as listed
+constraints before the limits were locked. Run r14 covers G2, and run r15
+closes G3 in the working checkout. Bench runs are named by their ``+test`` plusarg, as listed
 in :doc:`verification`.
 
 .. list-table::
@@ -286,7 +286,10 @@ in :doc:`verification`.
        clock arrives before the 400 ps that the pair assumes.
        :doc:`plan`, section Chain budget in the pair, derives it.
      - sign-off of ``ogu_fast_pair`` on the models and
-       ``make pair-flat-timing`` at SS and FF of ``ogu_fast_pair``, run r14:
-       not closed. Setup fails by up to 24.4 ps at the west chain registers
-       and 59.3 ps at the scan inputs of ``u_west`` at SS, behind the hold
-       pads that the pair adds at its inputs (listed in ``signoff/pending``)
+       ``make pair-flat-timing`` at SS and FF of ``ogu_fast_pair``. Run r14:
+       not closed, setup -59.3 ps at SS behind hold pads that the pair's
+       least input delays at FF, timed at SS too, called for. Run r15, with
+       least delays for each corner (:doc:`plan`, section Least input delays
+       of the pair): every slack item passes (setup +9.0 ps at SS, hold
+       +1.5 ps at FF), flat timing +3.45 ps of setup at SS, the link +307 ps.
+       The release run r16 repeats it from a clean clone

@@ -694,14 +694,65 @@ still pass. The sign-off of ``ogu_fast_pair`` on the
 models and ``make pair-flat-timing`` at SS and FF check the 480 ps, hold
 included.
 
-Run r14 shows that 480 ps does not close the pair yet. The pair's least
-input delays (200 ps on ``west_*``, 170 ps on ``scan_in``) are the
-neighbour's earliest change at FF, and they also hold at SS, where the
-grade's hold arcs are largest. The pair's repair then pads the macro inputs
-for hold at SS, and the pads take the setup that the 40 ps left. Flat timing
-misses setup by up to 24.4 ps at the west chain registers and 59.3 ps at the
-scan inputs of ``u_west``. The open item and its figures stand in
-``signoff/pending``.
+Run r14 showed that 480 ps alone did not close the pair, because of the
+pair's least input delays; the next section gives the cause and the fix.
+
+Least input delays of the pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A least input delay of the pair is the earliest change that a driver outside
+it can make. Release 1.0 takes these at FF and times them at every corner:
+200 ps after the pair's clock pin on ``west_*``, below a neighbour's earliest
+chain clock-to-output, and 170 ps on the scan inputs of ``core_clk``, below
+the earliest arrival of ``core_clk`` at the macros' registers. At SS every
+neighbour is slow as well, so these figures ask the receiving macro for
+about 100 ps more hold at SS than any neighbour can need. In run r14 the
+pair's repair padded the inputs of ``u_west`` for that hold (181 pads and
+130 repair buffers), and the pads took the setup of the same inputs at SS:
+-58.9 ps at ``scan_in[0]`` and -24.4 ps at the west chain registers.
+
+Every neighbour in a row runs at the pair's corner, so ``ogu_fast_pair``
+gives each corner least delays of its own:
+
+=====================================================  ======  ======  ======
+Part of the earliest change after the pair's pin, ps   FF      TT      SS
+=====================================================  ======  ======  ======
+pair tree to the macro's pin, with OCV                 50      64      81
+least register insertion in the macro, less 5%         151     179     229
+earliest arrival of ``core_clk`` at a register         201     243     310
+least delay of the ``core_clk`` scan inputs            170     210     260
+earliest chain clock-to-output of the macro (early     240     289     380
+view)
+earliest change of a neighbour's chain output          290     353     461
+least delay of ``west_*``                              200     260     320
+=====================================================  ======  ======  ======
+
+The pair tree is that of run r15's sign-off (90, 70 and 55 ps late), the
+insertion that of the grade's clock figures in run r14, and the
+clock-to-output the least entry of the grade's early Liberty views. The FF
+figures are release 1.0's. Each least delay keeps at least as much below
+the earliest change as at FF. ``ctrl_clk``'s inputs keep 70 ps at every
+corner, since they need no pad at SS.
+
+The constraints pick the figures by the corner's role. Sign-off names it in
+``SIGNOFF_ROLE``, and ``make pair-flat-timing`` for each corner that it
+times. The pair flow reads the constraints once for each corner into a mode
+of its own, with a scene of the corner's libraries and that mode, so that
+repair sees each corner's delays; the parasitics extracted at the end of the
+flow gave the same setup and hold at SS and FF as sign-off did, to 0.1 ps, in
+run r15. ``ogu_pair`` keeps one set of constraints for both corners. The
+sign-off configuration holds every corner to one least delay, so
+``signoff/ogu_fast_pair.toml`` states the SS figures (0.32 and 0.26 ns), and
+the figures of FF and TT stand in the constraints alone.
+
+Two more settings of ``ogu_fast_pair`` follow from the same paths. Its
+scan inputs of ``core_clk`` keep half a period in the functional mode, as
+at the macro's own pins (400 ps, an input delay of 800 ps at the pair's
+pin); only the scan outputs take the chain's 440 ps, since half a period
+would leave them no delay outside the pair. The pair's repair meets hold to
+10 ps instead of 20 ps: at SS hold has 14 ps and more to spare, and FF
+binds, where each picosecond of pad costs almost three at SS on the setup
+of the scan inputs. Run r15 gives the figures before and after.
 
 Vt plan
 ~~~~~~~

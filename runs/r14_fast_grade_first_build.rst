@@ -147,8 +147,9 @@ fails:
 The IR drop of the pair's grid is 0.857% against its 0.9%. The ``levels``
 check fails only because the macro's report fails its ``record`` check.
 
-Cause. The pair's repair added 686 BUFx2 pads ahead of the macro inputs, 38
-in ``ogu_pair``. Its global routes read hold at SS of -103.2 ps at
+Cause. The pair's repair added 181 BUFx2 pads ahead of the macro inputs and
+130 repair buffers, where ``ogu_pair`` has 12 pads. (This record first gave 686
+and 38: those were counts of netlist lines that name a pad, not of pads.) Its global routes read hold at SS of -103.2 ps at
 ``u_west/scan_in[6]`` and -2.2 ps at ``u_west/west_data[0]`` before padding.
 The least input delays of the pair (170 ps on ``scan_in``, 200 ps on
 ``west_*``) are the neighbour's earliest change at FF, but they hold at SS as
@@ -163,7 +164,9 @@ Hold arc at SS      ``ogu`` (r12)       ``ogu_fast`` (r14)
 ``west_data[0]``    113.7 ps            142.6 ps
 ==================  ==================  ==================
 
-(first table point, at the least clock and data slews). On
+(first table point, at the least clock and data slews). Run r15 compares
+every pin: the three above are among the larger differences, and over all
+``west_data`` pins the arcs are not larger than release 1.0's in general. On
 ``scan_in[0]`` four pads of 28 ps each come ahead of the macro's own four hold
 buffers, and the path to ``u_chain.west_data_q[123]/SI`` misses setup by
 59.3 ps. The west chain inputs miss by up to 24.4 ps
