@@ -184,6 +184,9 @@ ci-flow: check
 # measured on the routed layout.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
+# The views' and the pair's paths are exported for their recipes, and would carry this make's grade into the
+# other grade's make: each grade's make starts without them.
+GRADE_ENV := env -u VIEWS_DB -u VIEWS_DIR -u OGU_VIEWS
 CI_SUFFIX := $(if $(filter ogu,$(GRADE)),,-$(GRADE))
 
 ci: sram-views
@@ -193,7 +196,7 @@ ci-function: sram-views
 	$(SIGNOFF) run signoff/ogu.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j $(SIGNOFF_CORES)
 
 ci-layout: ci-flow ci-early ci-early-pair
-	$(MAKE) GRADE=ogu_fast ci-flow ci-early ci-early-pair
+	$(GRADE_ENV) $(MAKE) GRADE=ogu_fast ci-flow ci-early ci-early-pair
 
 ci-early: $(BUILD)/4_place.odb sram-views
 	$(SIGNOFF) run signoff/$(GRADE).toml --early $(BUILD)/4_place.odb --out build/signoff/ci-early$(CI_SUFFIX) -j $(SIGNOFF_CORES)
@@ -208,12 +211,12 @@ ci-early-pair: build/ogu_pair_early/synth.v
 SIGNOFF_ALL_CORES ?= 10
 signoff: sram-views
 	@status=0; \
-	$(MAKE) GRADE=ogu gds views pair-gds & ogu=$$!; \
-	$(MAKE) GRADE=ogu_fast gds views pair-gds & fast=$$!; \
+	$(GRADE_ENV) $(MAKE) GRADE=ogu gds views pair-gds & ogu=$$!; \
+	$(GRADE_ENV) $(MAKE) GRADE=ogu_fast gds views pair-gds & fast=$$!; \
 	wait $$ogu || status=1; \
 	wait $$fast || status=1; \
 	exit $$status
-	SIGNOFF_CORES=$(SIGNOFF_ALL_CORES) scripts/signoff_all.sh
+	$(GRADE_ENV) SIGNOFF_CORES=$(SIGNOFF_ALL_CORES) scripts/signoff_all.sh
 
 # SRAM views for sign-off, without internal power
 SRAM_VIEWS := build/sram_views/fakeram_256x128.lib build/sram_views/fakeregfile_128x64.lib

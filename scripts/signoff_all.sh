@@ -3,8 +3,9 @@
 
 set -u -o pipefail
 
-# Take each grade from the commands below, and none from the make that started the script
-unset MAKEFLAGS MFLAGS
+# Take each grade from the commands below, and none from the make that started the script: neither its flags nor
+# the paths of its grade's views and package
+unset MAKEFLAGS MFLAGS VIEWS_DB VIEWS_DIR OGU_VIEWS
 export OGU_GRADE=ogu
 
 # Each grade's runs take half of the cores, since the two grades are signed off side by side
