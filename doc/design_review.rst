@@ -11,8 +11,8 @@ found the plan silent on a point that the flow or the constraints already
 handle, the fix column says where. G1 to G3 come from the review of the plan
 for the 1.25 GHz grade. G1 is fixed ahead of the grade because the testbench
 cannot change once that work starts. G2 and G3 changed the grade's limits and
-constraints before the limits were locked. Run r14 covers G2, and run r15
-closes G3 in the working checkout. Bench runs are named by their ``+test`` plusarg, as listed
+constraints before the limits were locked. Run r14 covers G2, run r15
+closes G3 in the working checkout, and the release run r16 covers both. Bench runs are named by their ``+test`` plusarg, as listed
 in :doc:`verification`.
 
 .. list-table::
@@ -270,7 +270,8 @@ in :doc:`verification`.
        (about 0.86%). :doc:`plan`, section Power and IR drop, derives both.
      - signoff power and ir checks on ``ogu_fast`` and ``ogu_fast_pair``,
        run r14: 0.80% at 35.3 mW in the block and 0.857% at 70.9 mW in the
-       pair, both passing
+       pair, both passing; release run r16: the same 0.80% at 35.3 mW, and
+       0.857% at 70.8 mW in the pair
    * - G3
      - The pair times ``west_*`` from the latest arrival that a neighbour may
        have (400 ps after its clock pin), while the receiving macro captures
@@ -292,4 +293,5 @@ in :doc:`verification`.
        least delays for each corner (:doc:`plan`, section Least input delays
        of the pair): every slack item passes (setup +9.0 ps at SS, hold
        +1.5 ps at FF), flat timing +3.45 ps of setup at SS, the link +307 ps.
-       The release run r16 repeats it from a clean clone
+       The release run r16 repeats it from a clean clone: ``SIGNOFF PASS
+       ogu_fast_pair`` and flat timing passes with the same figures

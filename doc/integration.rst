@@ -11,8 +11,11 @@ described in :doc:`pair`. Every measured figure names the run that made it.
 
 In run r12, ``make signoff`` from a clean checkout built both levels and ran
 their sign-off and the project's own checks, all of which passed. Run r13
-signed off the same layout again with the testbenches of release 1.0.1. The
-README gives each verdict and figure, and :doc:`release` names the release.
+signed off the same layout again with the testbenches of release 1.0.1. Run
+r16 built release 1.0.1's levels again, byte-identical in their final netlist
+and DEF, beside the speed grade ``ogu_fast`` of release 1.1 (see `Speed grade
+ogu_fast`_), and all four levels and every project check passed. The README
+gives each verdict and figure, and :doc:`release` names the releases.
 
 The row
 -------
@@ -275,8 +278,9 @@ M9     1.6         6.4         vias to M8 at a cut pitch of 0.114 um
 The pair feeds M9 from micro-bumps with 20 um pads at 40 um pitch, 13 columns
 by 3 rows, with ``VDD`` and ``VSS`` alternating as a checkerboard. Space the
 via cuts as given, because the default via arrays of the grid generator break
-the via spacing of the deck. The abstract leaves the southern 2.1 um of the
-macro free. Block M1 to M7 over the whole outline of each instance before you
+the via spacing of the deck. The M7 straps end 2.15 um above the south edge,
+and the abstract's obstructions leave only the southern 0.175 um of the macro
+free (0.133 um in ``ogu_fast``). Block M1 to M7 over the whole outline of each instance before you
 build the grid, as the pair does, or stray straps land there.
 
 The static IR-drop limit of 2% per rail is shared between the levels, because
@@ -313,11 +317,67 @@ on them and are estimates:
 * the GDS, which holds each SRAM as an empty cell and gives your DRC and LVS
   no SRAM interior
 
+Speed grade ``ogu_fast``
+------------------------
+
+Release 1.1 adds the speed grade ``ogu_fast``, the same RTL hardened for a
+``core_clk`` of 800 ps (1.25 GHz) at SS. It is a drop-in for the slot of
+``ogu``: a row may hold either grade, and a chip takes one or the other
+without a floorplan change. Its package ``build/handoff/ogu_fast`` has the
+same file names as ``build/handoff/ogu``.
+
+What is the same in both grades:
+
+* the outline (243.0 x 121.5 um) and the abstract's pins: the layout check
+  of the grade compares the outline and every pin of its LEF, with its layer
+  and shapes, and its pin-order file with release 1.0's package, and both are
+  equal (run r16). The abstract's obstructions of M1 to M7 start 0.133 um
+  above the south edge instead of 0.175 um, so keep the free strip along the
+  south edge of either grade to 0.133 um;
+* the M7 supply straps, the M8 and M9 grid of `Power`_ and its bumps;
+* ``ctrl_clk`` (1,778 ps), the AXI4-Lite budget of 711 ps, scan shift at
+  10 ns, the clock tree limits (insertion 350 ps, skew 80 ps, port registers
+  within 25 ps, clock-pin slew 60 ps at TT) and the rules of `The row`_,
+  `Resets and registers`_ and `Scan`_.
+
+What differs:
+
+=================================  ===========================  ===========================
+Item                               ``ogu`` (release 1.0.1)      ``ogu_fast`` (release 1.1)
+=================================  ===========================  ===========================
+``core_clk`` at SS                 889 ps                       800 ps
+``west_*`` input budget            489 ps                       480 ps
+``east_*`` output budget           489 ps                       440 ps
+scan ports of chains 0 to 6, func  444.5 ps                     400 ps
+abutted link (period less 3%)      862 ps                       776 ps
+Liberty models                     release 1.0's                the grade's, same pins
+power at TT, one macro             31.8 mW (run r12)            35.3 mW (run r16)
+current at TT (0.70 V)             45.4 mA                      50.4 mA
+static IR drop, block / your grid  1.2% / 0.8% of the 2%        1.1% / 0.9% of the 2%
+drop measured, block / pair        0.81% / 0.77% (run r12)      0.80% / 0.857% (run r16)
+SRAM power assumed for IR          2.5 and 1.2 mW               2.78 and 1.34 mW
+SLVT cells                         2.65%                        2.62%
+=================================  ===========================  ===========================
+
+The chain input budget of ``ogu_fast`` is 40 ps above the 440 ps that its
+neighbour leaves, because a link of two instances is timed from the latest
+clock arrival that a neighbour may have; :doc:`plan`, section Chain budget in
+the pair, derives it. Keep your skew between the ``core_clk`` pins of
+neighbours within the margin that the flat timing of ``ogu_fast_pair`` gives
+the link (+307.2 ps of setup at SS, +82.1 ps of hold at FF, run r16).
+
+Your drivers at the ends of the row must change no earlier than the least
+input delays of ``ogu_fast_pair``, after the pair's ``core_clk`` pin: 200,
+260 and 320 ps on ``west_*`` at FF, TT and SS, and 170, 210 and 260 ps on
+``scan_in[0..6]``. Each corner has its own figures because every neighbour
+runs at the same corner (:doc:`plan`, section Least input delays of the
+pair). A row of eight ``ogu_fast`` draws about 283 mW at TT.
+
 Open items
 ----------
 
-No target is open in release 1.0.1, so the package comes without a
-``signoff/pending`` list. :doc:`release` lists the known weaknesses.
+No target is open in release 1.0.1 or release 1.1, so neither package comes
+with a ``signoff/pending`` list. :doc:`release` lists the known weaknesses.
 
 Hand-off package
 ----------------

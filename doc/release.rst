@@ -1,6 +1,159 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 adds the speed grade ``ogu_fast``: the RTL of release 1.0
+(commit ``527f125``) hardened for a ``core_clk`` of 800 ps (1.25 GHz) at SS,
+0.63 V, 100 C with 5% OCV, as a drop-in for the slot of ``ogu`` with the same
+outline, abstract pins, pin-order file and M7 supply straps. Release 1.0.1's
+``ogu`` and ``ogu_pair`` build and sign off unchanged beside it. It is commit
+``dbbe346``, whose only change after ``320b9dd`` is the run's sign-off
+figures (``runs/signoff.csv``); the commits after it change documents and
+run records, and no input of the flow or of sign-off.
+
+The release rests on run r16, ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone with an empty HOME (``runs/r16_release_1_1.rst``). It built both
+grades side by side, each at its pinned thread count (eight for ``ogu``,
+seven for ``ogu_fast``), and signed off the four levels, the two grades side
+by side. The clone was taken at ``f12a4df``; the run stopped at the views of
+``ogu_fast`` on a fault of ``make signoff`` itself, which ``320b9dd`` fixes,
+and the same command then went on from the databases it had written.
+
+Verdicts
+~~~~~~~~
+
+==================  ================================  =========================================
+Level               ``make signoff``, run r16         ``signoff run --release``, ``dbbe346``
+==================  ================================  =========================================
+``ogu``             SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
+``ogu_pair``        SIGNOFF PASS, 27 checks           SIGNOFF PASS, 28 checks
+``ogu_fast``        SIGNOFF PASS, 28 checks           SIGNOFF PASS, 29 checks
+``ogu_fast_pair``   SIGNOFF PASS, 27 checks           SIGNOFF PASS, 28 checks
+==================  ================================  =========================================
+
+With ``--release`` the record check runs too and compares each level's
+figures with ``runs/signoff.csv``, which is the one check more on each level.
+``signoff run --only lock`` passes on all four levels in the working checkout
+(3 of 3 items each). Release 1.0's levels come out of run r16 with run r12's
+figures: the macro's
+``final.def`` and ``final.v`` and every database of the pair are
+byte-identical to r12's. The grade's figures:
+
+=============================  =====================  =====================
+Figure, run r16                ``ogu_fast``           ``ogu_fast_pair``
+=============================  =====================  =====================
+setup at SS                    +3.4 ps                +9.0 ps
+hold at SS, TT and FF          +9.8, +10.2, +0.7 ps   +4.6, +3.3, +1.5 ps
+power at TT                    35.3 mW                70.8 mW
+static IR drop (limit)         0.80% (1.1%)           0.857% (0.9%)
+tile cycles at 0.800 ns        2,073 of 2,400         2,073 and 2,097
+mutants caught                 29 of 30               27 of 30
+SLVT cells                     2.62% of 45,769        n/a
+=============================  =====================  =====================
+
+The checks of the project's own, in the same run r16:
+
+=====================================  =============================================
+Check                                  ``ogu_fast`` (``ogu`` as in run r12)
+=====================================  =============================================
+layout (outline, pins, supplies, Vt,   pass, SLVT 2.62% of 45,769 cells; abstract
+abstract and pin order against 1.0)    (413 pins) and pin order (466 lines) equal
+clock figures at SS, TT and FF         pass, skew 56.7 ps and port registers 19.5 ps
+                                       apart at SS, insertion at most 298.1 ps
+model comparison, two drives           pass, worst 1.12 ps (SS, fast drive)
+flat timing of the pair                pass, setup +3.45 ps and hold +3.90 ps at SS,
+                                       hold +0.70 ps at FF
+scan flush                             pass, 8 chains, 7,088 flops
+four-state reset                       pass
+bench clocks                           pass, 489 and 321 runs
+=====================================  =============================================
+
+What changed for the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- The grade is the make variable ``GRADE=ogu_fast`` of the same flow
+  scripts, with its own constraints (800 ps, ``west_*`` at 480 ps,
+  ``east_*`` at 440 ps), thread count, build folders and package.
+- Its ECO closes the chain port registers by resizing their leaf clock
+  buffers, and pads inputs whose FF hold falls short (``flow/eco.tcl``, run
+  r14). Release 1.0's ECO keeps its steps.
+- Its pair ``ogu_fast_pair`` gives each corner least input delays of its own
+  and reads them in a mode a corner (run r15).
+- ``make signoff`` builds and signs off both grades, and the layout check
+  holds the grade's abstract pins and pin-order file to release 1.0's
+  package.
+
+Package
+~~~~~~~
+
+``make handoff GRADE=ogu_fast RUN=r16`` wrote the grade's package into
+``build/handoff/ogu_fast`` from the final database of run r16. Its manifest
+names the run and commit ``dbbe346`` with a clean tree.
+
+====================  ===========================  ====================
+File                  Contents                     SHA-256, first 16
+====================  ===========================  ====================
+``ogu.gds``           routed macro                 ``3821a2f1b8e8d6be``
+``ogu.lef``           abstract                     ``94e5a50faf36ea80``
+``ogu_ss.lib``        late model at SS             ``842969e643f0bb4f``
+``ogu_tt.lib``        late model at TT             ``9b6839bd42ebc268``
+``ogu_ff.lib``        late model at FF             ``507094e4cd12a6ee``
+``ogu_ss_early.lib``  early model at SS            ``2da11d88f89fa104``
+``ogu_tt_early.lib``  early model at TT            ``d746b1e8f0bc3a78``
+``ogu_ff_early.lib``  early model at FF            ``1eafa823a85f798c``
+``ogu.v``             final netlist                ``baff2a709a9f08f0``
+``ogu.spef``          extraction                   ``b46a46abb95fdea2``
+``ogu_func.sdc``      functional constraints       ``2d40ab28071a5cc7``
+``ogu_shift.sdc``     scan shift constraints       ``cb4d9865c47387be``
+``ogu.pins``          pin order and supply straps  ``3e41d1b0e569ed3d``
+====================  ===========================  ====================
+
+The LEF differs from release 1.0's only in the lower edge of its 13
+obstructions (the six threshold layers and M1 to M7), which lies at 0.133 um
+above the south edge instead of 0.175 um; its outline and every pin are equal,
+and the pin-order file is the same file. The layout check compares the
+outline and the pins, not the obstructions. ``make handoff RUN=r16`` wrote release
+1.0's package in the same run: its LEF, Liberty models, netlist and pin-order
+file are release 1.0's files. Its GDS carries the time of writing, its SPEF
+the date, and its two SDC files list two SRAM derates in the other order.
+
+:doc:`integration`, section Speed grade ``ogu_fast``, gives what differs
+between the grades and what does not.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+Those of release 1.0 below stand for both grades. The grade adds these:
+
+- Setup at SS inside the macro is +3.4 ps and hold at FF +0.7 ps, and the flat
+  pair reads the same figures, so the grade keeps less margin than release
+  1.0 for a chip that times it flat.
+- The pair meets hold at FF with +1.5 ps on the models, at the FF least
+  delays of release 1.0; a chip that drives ``scan_in[0..6]`` of the westmost
+  instance earlier than 170 ps after its clock pin at FF must pad it.
+- The sign-off configuration holds a port to one least input delay at every
+  corner, so ``signoff/ogu_fast_pair.toml`` states the SS figures (0.32 and
+  0.26 ns), and sign-off's port check does not hold the FF and TT figures,
+  which stand in the constraints alone.
+- Release 1.0's ``final.odb`` and the grade's differ from earlier builds in a
+  few hundred to about 1,400 bytes from ``8_clock.odb`` or ``9_groute.odb``
+  on, in the order of database lists, while their DEF and netlist are
+  identical. The cause was not traced.
+- The grade's abstract blocks M1 to M7 from 0.133 um above the south edge,
+  release 1.0's from 0.175 um, so the free strip along the south edge is
+  42 nm narrower. Nothing of the pair's floorplan uses that strip, and the
+  layout check does not compare obstructions.
+- OpenROAD's ``find_timing_paths -path_delay max`` crashed inside the
+  grade's ECO session; the ECO reads pin slacks instead. Not traced.
+
+Open items
+~~~~~~~~~~
+
+None. Every target of the specification is met for both grades in run r16,
+and the release bars pass on all four levels.
+
 Release 1.0.1
 -------------
 

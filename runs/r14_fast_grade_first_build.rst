@@ -148,8 +148,10 @@ The IR drop of the pair's grid is 0.857% against its 0.9%. The ``levels``
 check fails only because the macro's report fails its ``record`` check.
 
 Cause. The pair's repair added 181 BUFx2 pads ahead of the macro inputs and
-130 repair buffers, where ``ogu_pair`` has 12 pads. (This record first gave 686
-and 38: those were counts of netlist lines that name a pad, not of pads.) Its global routes read hold at SS of -103.2 ps at
+130 repair buffers, where run r12's ``ogu_pair`` has one pad and 276 repair
+buffers. (This record first gave 686 and 38: those were counts of netlist
+lines that name a pad, in this build and in a trial build of ``ogu_pair``,
+not counts of pads.) Its global routes read hold at SS of -103.2 ps at
 ``u_west/scan_in[6]`` and -2.2 ps at ``u_west/west_data[0]`` before padding.
 The least input delays of the pair (170 ps on ``scan_in``, 200 ps on
 ``west_*``) are the neighbour's earliest change at FF, but they hold at SS as

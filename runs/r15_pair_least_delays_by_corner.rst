@@ -156,9 +156,9 @@ Release 1.0's pair
 ``ogu_pair`` keeps one set of constraints for both corners (``corner_modes``
 is 0 for it). Built with this run's scripts and built at ``a1a16de``, before
 them, its ``final.odb`` and ``final.def`` are byte-identical, so the change
-leaves release 1.0's pair as the head built it. Both builds read the package
-from a copy of ``build/handoff/ogu`` (its files' checksums are release 1.0's)
-and differ from the databases of run r13 from ``2_floorplan.odb`` on: their
-repair added 276 buffers and one pad where r13's added 39 and 12, with the
-same synthesized netlist. The cause was not traced in this run; the release
-run r16 builds ``ogu_pair`` from its own package and signs it off again.
+leaves release 1.0's pair as the head built it. This run first compared them
+with the ``build/ogu_pair`` of the working checkout, whose repair had added 39
+buffers and 12 pads, and took that for run r13's; it was a later trial build,
+not a release run's. The release run r16 builds ``ogu_pair`` byte-identical to
+run r12's at every database (``2_floorplan.odb`` to ``final.odb``, and
+``final.def`` and ``final.v``), with 276 repair buffers and one pad.

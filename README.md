@@ -1,105 +1,80 @@
 # HORTENSIA-OGU
 
 HORTENSIA-OGU is the occupancy-grid Bayesian updater of a driver-assist SoC,
-built as an arrayable ASAP7 macro with a 1.125 GHz core clock. Each instance
+built as an arrayable ASAP7 macro with a 1.125 GHz or 1.25 GHz core clock. Each instance
 holds one 64 x 32-cell tile and up to 4,096 particles. In every frame it moves
 the particles, scatters their weights into a predicted mass per cell in four
 scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Routed ogu macro (run r12)](runs/ogu_routed.png)
+![Routed ogu macro (run r12; `ogu_fast` in runs/ogu_fast_routed.png)](runs/ogu_routed.png)
 
-The macro is routed to GDS with its hand-off package and signed off at every
-target. Run r12 (`make signoff` from a clean clone with an empty HOME, commit
-`f65803d`) gives `SIGNOFF PASS ogu` (28 checks) and `SIGNOFF PASS ogu_pair`
-(27 checks), and every check of the project's own passes in the same run:
-the layout check, scan flush, four-state reset, clock figures at SS, TT and
-FF, the model comparison and the flat timing of the pair at SS and FF.
-`signoff run --release` passed on both levels at commit `f199836`, which is
-release 1.0. Release 1.0.1 keeps that layout and changes the testbenches and
-CI. The control clock takes its own period in the testbenches and drifts
-against the core clock in some runs, and CI runs the early sign-off of both
-levels. Run r13 (`make signoff` at commit `5eb1ae5` on r12's build) gives
-`SIGNOFF PASS` on both levels with the new testbenches and r12's figures, and
-`signoff run --release` passes on both levels at commit `ac6c0b5`, which is
-release 1.0.1 (`doc/release.rst`). The items in `signoff/pending` belong to
-the speed grade below, and none to release 1.0. The records are `runs/r12_release_candidate.rst` and
-`runs/r13_release_1_0_1.rst`. Every figure below names the run that measured
-it, and r12's macro is byte-identical to r11's up to its final database.
+The macro comes in two speed grades of the same RTL, each routed to GDS with
+its hand-off package and an abutted pair that proves the package:
+
+- `ogu`, release 1.0.1, with `core_clk` at 889 ps (1.125 GHz);
+- `ogu_fast`, release 1.1, with `core_clk` at 800 ps (1.25 GHz), a drop-in
+  for the same slot: the same outline, pins on the same tracks, pin-order
+  file and M7 supply straps.
+
+Release 1.1 rests on run r16, `make signoff SIGNOFF_ARGS=--record` from a
+clean clone with an empty HOME (`runs/r16_release_1_1.rst`), which built both
+grades side by side and signed off all four levels: `SIGNOFF PASS` for `ogu` (28 checks), `ogu_pair` (27), `ogu_fast` (28) and `ogu_fast_pair` (27), and every check of the project's own passes on both grades in the same run. `signoff run --release`
+passes on all four levels at commit `dbbe346`, which is release 1.1
+(`doc/release.rst`).
+Release 1.0's macro and pair come out of r16 byte-identical to run r12's
+(the macro's databases up to `8_clock.odb`, and its `final.def` and
+`final.v`; every database of the pair), and keep r12's figures. Nothing is
+open in `signoff/pending`. Every figure below names the run that measured it.
 
 RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
 39,070 synthesis cells and a die of 243.0 x 121.5 um, which a starting
 utilisation of 54% gives. A later change to `rtl/` needs a reason from a
-report, a review finding or a failing test, and none has been made since.
+report, a review finding or a failing test, and none has been made since;
+both grades harden the same RTL.
 
 The SRAM views are characterised at the typical corner only. Their timing at
 SS and FF carries a 10% derate, and the SRAM part of the power that the IR
 analysis spreads over the grid is a fixed figure, so every timing figure on an
 SRAM path and every IR figure below is an estimate.
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 ps | worst setup slack +6.6 ps | r12 `f65803d`, sign-off |
-| Hold at SS and FF | no negative slack | +17.4 ps at SS, +5.0 ps at FF | r12 `f65803d`, sign-off |
-| Control clock | 1,778 ps | met | r12 `f65803d`, sign-off |
-| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | r13 `5eb1ae5`, sign-off bench (test=workload, seed=1) |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | r13 `5eb1ae5`, sign-off, and every CI run |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | r13 `5eb1ae5`, sign-off, and every CI run |
-| Bench clocks | the control clock at its own period, asynchronous to the core clock | sign-off runs with `ctrl_clk` drifting by 1 ps a cycle and with `core_clk` at 0.800 ns pass; every test of both testbenches passes at fourteen clock settings (489 and 321 runs) | r13 `5eb1ae5`, sign-off and `make bench-clocks` |
-| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.0% at the end | r12 `f65803d`, `make check-layout` |
-| Pins | chain west and east on matched tracks, rest north, south empty | 137 matched pairs, south empty, VDD and VSS on M7 | r12 `f65803d`, `make check-layout` |
-| Signal layers | M1 to M7 | M2 to M7 used | r12 `f65803d`, sign-off |
-| SLVT share | at most 35% | 2.65% of 44,938 cells (1,190 SLVT, most of them in the clock tree) | r12 `f65803d`, `make check-layout` |
-| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | r12 `f65803d`, sign-off |
-| Clock insertion, every corner | 350 ps | 236.0 to 298.1 ps at SS, 183.1 to 242.0 at TT, 155.2 to 217.3 at FF | r12 `f65803d`, `make clock-figures` |
-| Clock skew, every corner | 80 ps | 62.1 ps at SS, 58.9 at TT, 62.0 at FF | r12 `f65803d`, `make clock-figures` |
-| West and east port registers | within 25 ps | 21.6 ps at SS, 19.2 at TT, 21.5 at FF | r12 `f65803d`, `make clock-figures` |
-| Clock-pin slew at TT | 60 ps | 42.2 ps | r12 `f65803d`, sign-off |
-| Static IR drop | 1.2% in the block | 0.81% on VDD, 0.78% on VSS, at 31.8 mW (estimate) | r12 `f65803d`, sign-off |
-| Timing models against the layout, with OCV, at the functional and a fast drive | within 10 ps | worst 1.07 ps at SS, 0.66 at TT, 0.57 at FF (r11's scalar models: 20.7 ps at SS) | r12 `f65803d`, `make liberty-vs-extracted` |
-| Abutted pair, flat | setup and hold at SS, hold at FF | setup +6.6 ps at SS, hold +8.1 ps at SS and +5.0 ps at FF (r11: -9.8 and -4.7 ps); the link +379.9 ps of setup, +158.6 ps of hold at SS and +72.5 ps at FF | r12 `f65803d`, `make pair-flat-timing` |
-| Pair IR drop | 0.8% from the bumps to M7 | 0.77% on VDD, 0.53% on VSS, at 63.8 mW (estimate) | r12 `f65803d`, pair sign-off |
-| Scan flush | every chain | 8 chains, 7,088 flops pass | r12 `f65803d`, `make scan-flush` |
-| Four-state reset | no control output unknown | pass | r12 `f65803d`, `make reset-four-state` |
-| `scan_en` | within its 2,000 ps bound | a tree of 585 buffers, 555 ps at SS on r9's placement, against a 40-deep chain at 1,938 ps | r9 placement, sign-off r12 |
+| Target | Limit, `ogu` / `ogu_fast` | `ogu` (release 1.0.1) | `ogu_fast` (release 1.1), run r16 | Check |
+|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 / 800 ps | worst setup slack +6.6 ps (r12) | worst setup slack +3.4 ps | sign-off |
+| Hold at SS and FF | no negative slack | +17.4 ps at SS, +5.0 ps at FF (r12) | +9.8 ps at SS, +0.7 ps at FF | sign-off |
+| Control clock | 1,778 ps | met (r12) | met | sign-off |
+| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles (r13) | 2,073 cycles at 0.800 ns | sign-off bench (test=workload) |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches (r13) | 99.7% of lines, 99.8% of branches | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (r13) | 29 of 30, 19 of 20 | sign-off |
+| Bench clocks | the control clock at its own period, asynchronous to the core clock | every test at fourteen clock settings: 489 and 321 runs pass (r13) | every test at fourteen clock settings: 489 and 321 runs pass | `make bench-clocks` |
+| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.0% at the end (r12) | 243.0 x 121.5 um, 53.9% at start, 57.4% at the end | `make check-layout` |
+| Pins | chain west and east on matched tracks, rest north, south empty; `ogu_fast` equal to release 1.0's | 137 matched pairs, south empty, VDD and VSS on M7 (r12) | abstract outline and 413 pins, and the 466 lines of the pin-order file, equal to release 1.0's | `make check-layout` |
+| Signal layers | M1 to M7 | M2 to M7 used (r12) | M2 to M7 used | sign-off |
+| SLVT share | at most 35% | 2.65% of 44,938 cells (r12) | 2.62% of 45,769 cells (1,199 SLVT) | `make check-layout` |
+| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers (r12) | no overflow, 0 router and 0 DRC markers | sign-off |
+| Clock insertion, every corner | 350 ps | 236.0 to 298.1 ps at SS (r12) | 241.4 to 298.1 ps at SS | `make clock-figures` |
+| Clock skew, every corner | 80 ps | 62.1 ps at SS, 58.9 at TT, 62.0 at FF (r12) | 56.7 ps at SS, 55.7 at TT, 61.7 at FF | `make clock-figures` |
+| West and east port registers | within 25 ps | 21.6 ps at SS, 19.2 at TT, 21.5 at FF (r12) | 19.5 ps at SS, 17.0 at TT, 16.0 at FF | `make clock-figures` |
+| Clock-pin slew at TT | 60 ps | 42.2 ps (r12) | 39.1 ps | sign-off |
+| Static IR drop in the block | 1.2% / 1.1% | 0.81% on VDD at 31.8 mW (r12, estimate) | 0.80% on VDD at 35.3 mW (estimate) | sign-off |
+| Timing models against the layout, two drives | within 10 ps | worst 1.07 ps at SS, 0.66 at TT, 0.57 at FF (r12) | worst 1.12 ps at SS, 0.72 at TT, 0.55 at FF | `make liberty-vs-extracted` |
+| Abutted pair on the models | setup and hold at SS and FF | setup +20.4 ps, hold +8.7 ps at SS (r12) | setup +9.0 ps at SS, hold +4.6 ps at SS and +1.5 ps at FF | pair sign-off |
+| Abutted pair, flat | setup and hold at SS, hold at FF | setup +6.6 ps at SS, hold +8.1 ps at SS and +5.0 ps at FF; the link +379.9 ps of setup, +158.6 ps of hold at SS, +72.5 ps at FF (r12) | setup +3.45 ps at SS, hold +3.90 ps at SS and +0.70 ps at FF; the link +307.2 ps of setup, +190.1 ps of hold at SS, +82.1 ps at FF | `make pair-flat-timing` |
+| Pair IR drop, bumps to M7 | 0.8% / 0.9% | 0.77% on VDD at 63.8 mW (r12, estimate) | 0.857% on VDD at 70.8 mW (estimate) | pair sign-off |
+| Scan flush | every chain | 8 chains, 7,088 flops pass (r12) | 8 chains, 7,088 flops pass | `make scan-flush` |
+| Four-state reset | no control output unknown | pass (r12) | pass | `make reset-four-state` |
+| `scan_en` | within its 2,000 ps bound | a tree of 585 buffers, 555 ps at SS on r9's placement | met (its `set_max_delay` bound) | sign-off |
 
-The `ogu_pair` level signs off with setup +20.4 ps and hold +8.7 ps at SS on
-the models. Known weaknesses, the two surviving mutants among them, are listed
-in `doc/verification.rst` and `doc/release.rst`.
+Known weaknesses, the two surviving mutants among them, are listed in
+`doc/verification.rst` and `doc/release.rst`. `make GRADE=ogu_fast ...`
+builds the speed grade with the same flow scripts in `build/ogu_fast`, its
+package in `build/handoff/ogu_fast` and its pair `ogu_fast_pair` in
+`build/ogu_fast_pair`; `doc/plan.rst` (section Speed grade `ogu_fast`) gives
+its budgets, and `doc/integration.rst` what differs between the grades.
 
-## Speed grade `ogu_fast` (release 1.1, in progress)
-
-`ogu_fast` hardens the same RTL for a 1.25 GHz core clock (800 ps at SS) as a
-drop-in for the same slot: same outline, pins, pin order and M7 straps.
-`make GRADE=ogu_fast ...` builds it with the same flow scripts in
-`build/ogu_fast`, its package in `build/handoff/ogu_fast` and its pair
-`ogu_fast_pair` in `build/ogu_fast_pair`. Its first build, run r14 in the
-working checkout at commit `21f0743` (`runs/r14_fast_grade_first_build.rst`),
-is not a recorded run, so neither grade level is signed off yet:
-`ogu_fast` passes every sign-off check but `record`, and `ogu_fast_pair` fails
-setup at the inputs of `u_west`. Release 1.1 is not made. Release 1.0,
-rebuilt at the same commit in a fresh clone, gives `final.def` and `final.v`
-identical to r12's and `SIGNOFF PASS ogu` (29 checks, the record's figures
-unchanged).
-
-| Target | Limit | `ogu_fast`, run r14 | Check |
-|---|---|---|---|
-| Core clock at SS, OCV 5%, 3% uncertainty | 800 ps | worst setup slack +3.4 ps | sign-off |
-| Hold at SS and FF | no negative slack | +9.8 ps at SS, +0.7 ps at FF | sign-off |
-| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles at 0.800 ns | sign-off bench |
-| SLVT share | at most 35% | 2.62% of 45,769 cells | `make check-layout GRADE=ogu_fast` |
-| Abstract pins and pin order | equal to release 1.0's | equal (413 pins, 466 lines) | `make check-layout GRADE=ogu_fast` |
-| Clock insertion, skew, port registers | 350, 80, 25 ps | 298.1 ps, 61.7 ps, 19.5 ps at worst | `make clock-figures GRADE=ogu_fast` |
-| Static IR drop | 1.1% in the block | 0.80% at 35.3 mW (estimate) | sign-off |
-| Pair IR drop | 0.9% | 0.857% at 70.9 mW (estimate) | pair sign-off |
-| Timing models against the layout | within 10 ps | worst 1.12 ps at SS, 0.72 at TT, 0.55 at FF | `make liberty-vs-extracted GRADE=ogu_fast` |
-| Abutted pair, flat | setup and hold at SS, hold at FF | setup -59.3 ps at SS (open), hold +9.5 ps at SS and +0.7 ps at FF | `make pair-flat-timing GRADE=ogu_fast` |
-| Scan flush, four-state reset | every chain, no unknown output | pass | `make scan-flush`, `reset-four-state` |
-| Bench clocks | every test at fourteen clock settings | 489 and 321 runs pass | `make bench-clocks GRADE=ogu_fast` |
-
-CI, with the early sign-off of all four levels, passed in 1,046 s on a clean
-clone of commit `79eb1f7`.
+CI, with the early sign-off of all four levels, passed in 1,495 s on a clean
+clone of commit `320b9dd`, on seven cores beside run r16.
 
 ## Hand-off package
 
@@ -108,7 +83,10 @@ clone of commit `79eb1f7`.
 the late and early Liberty models at SS, TT and FF, the netlist, the SPEF,
 one SDC for each mode, the pin-order file and a manifest with each file's
 checksum, the commit and the run (`RUN=name`). The `ogu_pair` level reads the
-macro from that folder alone. `doc/integration.rst` tells you how to use it.
+macro from that folder alone. `make handoff GRADE=ogu_fast` builds the speed
+grade's package, `build/handoff/ogu_fast`, with the same file names, from
+which `ogu_fast_pair` is built. `doc/integration.rst` tells you how to use
+them.
 
 ## Tools
 
@@ -169,7 +147,8 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | `make picture-routed` | `runs/ogu_routed.png` from the routed database |
 
 A stage is redone only when the content of its inputs changes. Each OpenROAD
-stage runs at 8 threads.
+stage of `ogu` runs at 8 threads and each of `ogu_fast` at 7, so that both
+grades build side by side on 15 cores and each repeats exactly.
 
 ## Layout of the repository
 
