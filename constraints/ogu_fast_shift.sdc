@@ -11,9 +11,8 @@ create_clock -name ctrl_clk -period $ctrl_period [get_ports ctrl_clk]
 set_clock_uncertainty -setup 300 [get_clocks ctrl_clk]
 set_clock_uncertainty -hold 10 [get_clocks ctrl_clk]
 
-# Every scan flop takes SI and every clock gate is open while the chains shift.
-set_case_analysis 1 [get_ports scan_en]
-# test_mode is left free, so that the reset bypass is timed under its own bound.
+# scan_en and test_mode are left free, so that their 2,000 ps bounds (ogu_common.sdc) are timed on the layout.
+# The functional paths are then timed at the shift period as well.
 
 # The chain budgets of the functional mode (ogu_fast_func.sdc).
 set chain_input_delay 480

@@ -141,14 +141,12 @@ module ogu_sequencer
       fuse_start <= 1'b0;
       send_start <= 1'b0;
       unload_start <= 1'b0;
-      evidence_clear <= 1'b0;
       predict_running <= 1'b0;
     end else begin
       predict_start <= 1'b0;
       fuse_start <= 1'b0;
       send_start <= 1'b0;
       unload_start <= 1'b0;
-      evidence_clear <= 1'b0;
       case (phase)
         PHASE_SWEEP: begin
           if (frame_begin) begin
@@ -189,7 +187,6 @@ module ogu_sequencer
         PHASE_SEND: begin
           if (send_done) begin
             phase <= PHASE_IDLE;
-            evidence_clear <= 1'b1;
           end
         end
         default: begin
@@ -200,6 +197,9 @@ module ogu_sequencer
       endcase
     end
   end
+
+  // Clear the evidence count on the edge at which send ends, so that the first beat in idle counts from 0
+  assign evidence_clear = (phase == PHASE_SEND) && send_done;
 
   // Count cycles from the frame start to the last record write
   assign frame_cycles_next = (frame_cycles == 16'hFFFF) ? frame_cycles : frame_cycles + 16'd1;

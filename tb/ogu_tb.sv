@@ -1397,6 +1397,91 @@ module ogu_tb;
     unload_and_compare("workload_b unload", 1'b1);
   endtask
 
+  // Send one evidence beat in each slot around the end of send. While send
+  // lasts the beat is ignored with ERRORS.PHASE. Once send has ended it is
+  // beat 0 of the next frame, which must use it. It is never refused as a
+  // 129th beat, because the evidence count returns to 0 as send ends.
+  task automatic test_evidence_turn();
+    longint start_edge;
+    int frame_slots;
+    int number;
+    int first_taken;
+    bit taken;
+    string label;
+    logic [31:0] errors;
+    logic [31:0] count;
+    logic [127:0] turn_beat;
+    slot_percent = 100;
+
+    // measure the slot of the status beat on an empty tile
+    send_tile_clear();
+    wait_queue_empty();
+    wait_core_cycles(SWEEP_CYCLES + 20);
+    random_evidence();
+    send_evidence(0, 128);
+    start_frame(start_edge);
+    model_frame(frames_completed + 1);
+    collect_frame("evidence turn timing frame");
+    void'(compare_frame("evidence turn timing frame", 1'b1));
+    frame_slots = int'(seen_status_edge - 3 - start_edge);
+    note($sformatf("the status beat takes the slot sampled %0d cycles after the frame start", frame_slots));
+
+    // put the beat at each distance from the slot of the status beat
+    first_taken = 99;
+    for (int distance = -1; distance <= 3; distance++) begin
+      label = $sformatf("evidence beat %0d slots after the status slot", distance);
+      send_tile_clear();
+      wait_queue_empty();
+      wait_core_cycles(SWEEP_CYCLES + 20);
+      random_evidence();
+      send_evidence(0, 128);
+      number = queue_beat(KIND_FRAME_START, random_data());
+      for (int slot = 1; slot < frame_slots + distance; slot++) void'(queue_beat(KIND_SLOT, random_data()));
+      turn_beat = random_data();
+      void'(queue_beat(KIND_EVIDENCE, turn_beat));
+      for (int index = 0; index < 9; index++) model_parameters[index] = pending_parameters[index];
+      wait_sampled(number, start_edge);
+      model_frame(frames_completed + 1);
+      collect_frame(label);
+      void'(compare_frame(label, 1'b1));
+      if (seen_status_edge - 3 - start_edge != longint'(frame_slots))
+        fail($sformatf("%s: the status beat moved to the slot sampled %0d cycles after the frame start", label,
+                       seen_status_edge - 3 - start_edge));
+      wait_queue_empty();
+      wait_snapshot();
+      read_register(ADDRESS_ERRORS, errors);
+      read_register(ADDRESS_EVIDENCE_COUNT, count);
+
+      // check the outcome
+      taken = 1'b0;
+      if (errors[4:0] == ERROR_PHASE && count == 32'd0) begin
+        if (first_taken <= distance) fail($sformatf("%s: ignored, but taken at distance %0d", label, first_taken));
+        else note($sformatf("%s: ignored with ERRORS.PHASE", label));
+      end else if (errors[4:0] == 5'd0 && count == 32'd1) begin
+        taken = 1'b1;
+        if (first_taken > distance) first_taken = distance;
+        note($sformatf("%s: taken as beat 0", label));
+      end else begin
+        fail($sformatf("%s: ERRORS %b and EVIDENCE_COUNT %0d, neither ignored with PHASE nor taken as beat 0", label,
+                       errors[4:0], count));
+      end
+
+      // use the beat that was taken last as beat 0 of a frame
+      if (taken && distance == 3) begin
+        random_evidence();
+        model_evidence[0] = turn_beat;
+        send_evidence(1, 127);
+        run_model_frame({label, ", next frame"});
+      end
+      if (errors[4:0] != 5'd0) begin
+        stage_reset_parameters();
+        apply_staged(1'b1);
+      end
+    end
+    if (first_taken == 99) fail("no evidence beat after the end of send was taken");
+    if (first_taken == -1) fail("an evidence beat ahead of the status slot was taken");
+  endtask
+
   task automatic test_case_run(input string name, input int slots);
     longint start_edge;
     read_case(name);
@@ -2524,6 +2609,7 @@ module ogu_tb;
         test_smoke();
         test_case_run("edges", 60);
         test_reload();
+        test_evidence_turn();
       end
       "workload": if (seed == 2) test_workload_two_frames(); else test_workload_throughput();
       "hits": begin
@@ -2539,6 +2625,7 @@ module ogu_tb;
       "chain": test_chain();
       "reload": test_reload();
       "drift": test_drift();
+      "evidence_turn": test_evidence_turn();
       default: fatal({"unknown test ", test_name});
     endcase
     expect_no_results(100, "the last step");
