@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
-.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed clean FORCE
+.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed throughput clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -238,6 +238,10 @@ prior-table:
 
 cases:
 	python3 -B tests/cases/make_cases.py
+
+# Tile throughput at two, three and four lanes
+throughput:
+	scripts/throughput.sh
 
 clean:
 	rm -rf $(BUILD)

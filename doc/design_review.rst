@@ -149,10 +149,10 @@ in :doc:`verification`.
        current of the two macros, because an extracted timing model states no
        power.
      - medium
-     - The sign-off configuration of the pair sets ``power.macro_mw`` for
-       ``ogu`` to the workload power of the block, SRAM figures included, and
-       the power of the pair is held to at least twice that.
-     - signoff power and ir checks on ``ogu_pair``, which are not built yet
+     - Sign-off counts each ``ogu`` with the power of the macro's own
+       sign-off run, so the drop carries the current of both macros. The
+       pair's 63.8 mW is two macros at 31.8 mW and 0.2 mW of its own.
+     - signoff power and ir checks on ``ogu_pair``, run r12
    * - C1
      - The east output budget of 373 ps seems to hold the clock insertion of
        the east register. At SS, 274.6 ps x 1.05 leaves 85 ps for

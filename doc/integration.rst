@@ -203,19 +203,20 @@ at FF, all of them at the fast drive.
 Resets and registers
 --------------------
 
-Both resets are active low, asserted asynchronously and released through a
-synchroniser in their own domain. Hold each reset low for at least 16
-``core_clk`` cycles and 8 ``ctrl_clk`` cycles (both 14.2 ns), with both clocks
-running. You can assert and release the two resets in either order, alone or
-together. :doc:`interface` (section Resets) gives what each reset does alone
-and with the other, and in which cycle the first chain beat and the first AXI
-request after a reset are taken. In the row, note these consequences:
+Both resets are active low. Each acts at the first rising edge of its clock
+after the pin falls and is released through a synchroniser in its own domain.
+Hold each reset low for at least 16 ``core_clk`` cycles and 8 ``ctrl_clk``
+cycles (both 14.2 ns), with both clocks running. You can assert and release
+the two resets in either order, alone or together. :doc:`interface` (section
+Resets) gives what each reset does alone and with the other, and in which
+cycle the first chain beat and the first AXI request after a reset are taken.
+In the row, note these consequences:
 
-* A core reset drops chain beats and holds ``east_valid`` at 0 while it
-  lasts. A core reset of one instance therefore cuts the chain for every
-  instance east of it and drops the results of every instance west of it.
-  Reset the core domains of the row together, or stop chain traffic before
-  you reset one instance alone.
+* From the first ``core_clk`` edge after the pin falls, a core reset drops
+  chain beats and holds ``east_valid`` at 0. A core reset of one instance
+  therefore cuts the chain for every instance east of it and drops the
+  results of every instance west of it. Reset the core domains of the row
+  together, or stop chain traffic before you reset one instance alone.
 * A core reset returns the parameter sets to their reset values. Write and
   apply the parameters again afterwards.
 * A control reset of one instance leaves its core and the chain running.

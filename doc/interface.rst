@@ -227,7 +227,7 @@ Bits          Field
 ``[31:16]``   loaded count ``N``
 ``[47:32]``   live particles (loaded slots of nonzero weight) after the frame
 ``[63:48]``   particles that exited in this frame
-``[68:64]``   ``ERRORS`` at the end of the frame
+``[68:64]``   ``ERRORS`` as the status beat is sent, the frame's own OVERRUN included
 ============  ===================================================
 
 Phases
@@ -247,8 +247,9 @@ Code   Phase       What happens
 5      unload      ``N / 4`` unloaded beats in slot order
 =====  ==========  ============================================================
 
-The sweep runs after each core reset and each tile clear. A command is
-accepted only in these phases:
+The sweep runs after each core reset and each tile clear. Commands act in
+arrival order, and the beat after a frame start, unload or tile clear already
+finds the new phase. A command is accepted only in these phases:
 
 ===============  ================================================================
 Kind             Accepted in
@@ -259,7 +260,8 @@ evidence         sweep, idle, predict, up to 128 beats, and the 129th sets
 frame start      idle, and in sweep, where it is held and starts the frame when
                  the sweep ends
 unload           idle
-tile clear       idle, sweep (another full sweep follows the one in progress)
+tile clear       idle, sweep (another full sweep follows the one in progress, however
+                 many tile clears arrive during it)
 ===============  ================================================================
 
 A second frame start while one is held in the sweep sets ``ERRORS.PHASE``. A
@@ -267,6 +269,18 @@ held frame start stays held through a tile clear in the sweep. At the end of
 send the evidence count returns to 0, and the next frame needs 128 new evidence
 beats, while the particles stay resident. Unload leaves the store as it is.
 Only a tile clear or a core reset empties it.
+
+Sweep, send and unload end on their own. In ``core_clk`` cycles between samples
+at the west pins:
+
+* a command sampled 132 or more cycles after a tile clear in idle, or 130 or
+  more after a core reset ends, finds the sweep over, and a further sweep adds
+  131 cycles
+* the beat in the slot right after the one that carries the status beat finds
+  idle, with the evidence count at 0
+* a beat sampled two or more cycles after the slot that carries the last
+  unloaded beat finds idle, and with ``N`` at 0 a beat sampled four or more
+  cycles after the unload does
 
 Result order
 ~~~~~~~~~~~~
@@ -290,7 +304,7 @@ domain. Address bits ``[1:0]`` are ignored. Unused bits read as 0.
 Address    Name                Type  Reset       Fields
 =========  ==================  ====  ==========  ==============================================
 0x000      ``ID``              RO    see fields  ``[31:16]`` 0x4F47, ``[11:8]`` lanes, ``[2:0]`` ``inst_id``
-0x004      ``CONTROL``         WO    0           ``[0]`` APPLY, ``[1]`` CLEAR_ERRORS (with APPLY)
+0x004      ``CONTROL``         WO    0           ``[0]`` APPLY, ``[1]`` CLEAR_ERRORS (with APPLY), reads as 0
 0x008      ``STATUS``          RO    0           ``[0]`` APPLY_BUSY, ``[1]`` CORE_RESET, ``[2]`` SNAPSHOT_VALID
 0x010      ``INTERVAL``        RW    0x10        ``[7:0]`` unsigned Q4.4
 0x014      ``EGO_X``           RW    0           ``[7:0]`` signed sub-cells
@@ -304,9 +318,11 @@ Address    Name                Type  Reset       Fields
 0x040      ``PHASE``           RO    0           ``[2:0]`` phase code
 0x044      ``FRAME_COUNT``     RO    0           ``[15:0]`` frames completed since core reset
 0x048      ``LOADED_COUNT``    RO    0           ``[12:0]`` ``N``
-0x04C      ``LIVE_COUNT``      RO    0           ``[12:0]`` loaded slots of nonzero weight
-0x050      ``EXIT_COUNT``      RO    0           ``[12:0]`` exits of the last frame
-0x054      ``FRAME_CYCLES``    RO    0           ``[15:0]`` last frame, saturating
+0x04C      ``LIVE_COUNT``      RO    0           ``[12:0]`` loaded slots of nonzero weight, falling as particles exit
+0x050      ``EXIT_COUNT``      RO    0           ``[12:0]`` exits of the frame in progress, counted as it runs,
+                                                 or of the last frame once it has ended
+0x054      ``FRAME_CYCLES``    RO    0           ``[15:0]`` the frame in progress, counted as it runs, or the
+                                                 last frame once it has ended, saturating
 0x058      ``EVIDENCE_COUNT``  RO    0           ``[7:0]`` evidence beats taken for the next fuse
 0x05C      ``ERRORS``          RO    0           see below
 =========  ==================  ====  ==========  ==============================================
@@ -327,24 +343,56 @@ an apply with CLEAR_ERRORS at 1 when the core takes the apply.
 ``FRAME_CYCLES`` counts ``core_clk`` cycles from the cycle in which the frame
 starts to the cycle in which the last record is written into the tile buffer.
 It saturates at 0xFFFF, and a ``CYCLE_LIMIT`` of 0xFFFF therefore does not set
-OVERRUN.
+OVERRUN. With slot beats in every cycle, the first record beat leaves the east
+pins ``FRAME_CYCLES + 8`` cycles after the frame start was sampled at the west
+pins. On an empty tile that is 519 and 527 cycles.
 
 Registers 0x040 to 0x05C hold a snapshot of the core state, which the core
-sends across continuously. A value is at most 40 ``ctrl_clk`` cycles old. After
-a control reset these registers read as 0 until the first snapshot arrives,
-which ``STATUS.SNAPSHOT_VALID`` shows. The core starts that first snapshot
-after the control reset has ended, and the snapshot is therefore not older than
-the reset.
+sends across continuously. A value is at most 40 ``ctrl_clk`` cycles old at the
+address handshake of the read. After a control reset these registers read as 0
+until the first snapshot arrives, which ``STATUS.SNAPSHOT_VALID`` shows. The
+core starts that first snapshot after the control reset has ended, and the
+snapshot is therefore not older than the reset. While ``STATUS.CORE_RESET`` is
+1, and until the first snapshot after the core reset arrives, registers 0x040
+to 0x05C keep the values sent before the core reset, and the 40-cycle bound
+does not hold.
+
+The crossings give these bounds. A register reads a value from a ``ctrl_clk``
+edge when every read whose address handshake is at that edge or later returns
+it. The last column counts that edge after the event at the rated clocks of
+both grades (``core_clk`` at 889 or 800 ps, ``ctrl_clk`` at 1,778 ps).
+
+=========================  ==============  ================================================  ===================
+Read                       Value           From                                              At the rated clocks
+=========================  ==============  ================================================  ===================
+``STATUS.CORE_RESET``      1               the third ``ctrl_clk`` edge after                 third edge
+                                           ``core_rst_n`` falls
+``STATUS.CORE_RESET``      0               the third ``ctrl_clk`` edge after the core        third edge
+                                           reset ends
+``STATUS.APPLY_BUSY``      1               the second ``ctrl_clk`` edge after the write      second edge
+                                           handshake of an accepted apply
+``STATUS.APPLY_BUSY``      0               7 ``ctrl_clk`` and 6 ``core_clk`` cycles after    ninth edge
+                                           that handshake
+``STATUS.SNAPSHOT_VALID``  1               3 ``core_clk`` and 4 ``ctrl_clk`` cycles after a  fifth edge
+                                           control reset ends, with the core out of reset
+0x040 to 0x05C             fresh snapshot  1 ``core_clk`` and 4 ``ctrl_clk`` cycles after a  fifth edge
+                                           core reset ends
+=========================  ==============  ================================================  ===================
+
+In silicon each synchroniser on the way can take one more edge of its clock.
 
 Responses
 ~~~~~~~~~
 
-The slave takes one write and one read at a time. A write is taken when both
-``s_axi_awvalid`` and ``s_axi_wvalid`` are high, and its response follows.
-``s_axi_wstrb`` selects the bytes written. The response is OKAY, or SLVERR for
-an address that is not in the table, a write to an RO register, or an apply
-that is refused. A refused or failed write changes nothing. A read of an
-address that is not in the table returns 0 with SLVERR.
+The slave takes one write and one read at a time. The address and the data of a
+write are taken separately, and the write is done once both are in. Its
+response is valid at the second ``ctrl_clk`` edge after the later of the two
+handshakes. ``s_axi_wstrb`` selects the bytes written. The response is OKAY, or
+SLVERR for an address that is not in the table, a write to an RO register, or
+an apply that is refused. A refused or failed write changes nothing. A read
+returns the register's value at its address handshake, and its response is
+valid at the next edge. A read of an address that is not in the table returns
+0 with SLVERR.
 
 Parameters and apply
 ~~~~~~~~~~~~~~~~~~~~
@@ -370,9 +418,17 @@ Throughput
 ----------
 
 With slot beats arriving in every cycle, a resident tile of 4,096 uniformly
-scattered particles, with its 128 evidence beats already in, goes from the frame
-start at the west pins to its first record beat at the east pins within
-``700 + 6800 / LANES`` cycles.
+scattered particles (positions drawn independently and uniformly over the
+tile), with its 128 evidence beats already in, goes from the frame start at the
+west pins to its first record beat at the east pins within
+``700 + 6800 / LANES`` cycles. Random tiles with random ego offsets meet this
+goal at two, three and four lanes. At three lanes, 2,000 of them took up to
+2,921 cycles (``make throughput``), which leaves a margin of 45 cycles.
+
+A slot order that follows position can take longer, because the lanes then
+meet on the same scatter banks and the exits come in bursts. A lattice of two
+particles a cell at rest, loaded in cell order, took up to 3,463 cycles at three
+lanes (goal 2,966) and 2,699 at four (goal 2,400), both with ``EGO_Y`` at -128.
 
 Resets
 ------
@@ -381,25 +437,33 @@ Both resets are asynchronous at the pin and synchronised in the domain that
 they reset. Each must be held low for at least 16 ``core_clk`` cycles and at
 least 8 ``ctrl_clk`` cycles, with both clocks running.
 
+A reset acts at the first rising edge of its clock after the pin falls. From
+that edge a core reset drops chain beats and holds ``east_valid`` at 0, and a
+control reset holds ``s_axi_bvalid`` and ``s_axi_rvalid`` at 0. The beat on the
+east pins and a response that is valid at that edge still complete there. The
+AXI ready outputs are 0 as soon as ``ctrl_rst_n`` falls. At power-up
+``east_valid``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are undefined until that
+first edge.
+
 A reset ends at the second rising edge of its clock after the pin rises. The
 first chain beat that is taken is the one sampled at the third rising edge of
-``core_clk`` after ``core_rst_n`` rises. An AXI request that is valid at the
-third rising edge of ``ctrl_clk`` after ``ctrl_rst_n`` rises, or later, is
-taken.
+``core_clk`` after ``core_rst_n`` rises. The first AXI request after a control
+reset is taken at the first edge at which it is valid, from the third rising
+edge of ``ctrl_clk`` after ``ctrl_rst_n`` rises on.
 
 ================  ==============================================================================
 Reset             Effect
 ================  ==============================================================================
-``core_rst_n``    Chain beats are dropped and ``east_valid`` is 0 while it lasts. The sequencer
-                  goes to sweep, and ``N``, the evidence count, the frame count, the error bits
-                  and the exit queue are cleared. The pending and active parameter sets return
-                  to the reset values of the registers, so you must apply again. The control
-                  side shows ``STATUS.CORE_RESET`` and refuses an apply. An apply in flight is
-                  dropped. The control registers keep their values.
-``ctrl_rst_n``    AXI ready outputs are 0 while it lasts, and every register returns to its
-                  reset value. An apply in flight either completes, with the values copied
-                  before the reset, or is dropped. The core never takes a mixture. The core
-                  carries on with its frame, its pending set and its active set.
+``core_rst_n``    The sequencer goes to sweep, and ``N``, the evidence count, the frame count,
+                  the exit count, ``FRAME_CYCLES``, the error bits and the exit queue are
+                  cleared. The pending and active parameter sets return to the reset values
+                  of the registers, so you must apply again. The control side shows
+                  ``STATUS.CORE_RESET`` and refuses an apply. An apply in flight is dropped.
+                  The control registers keep their values.
+``ctrl_rst_n``    Every register returns to its reset value. An apply in flight either
+                  completes, with the values copied before the reset, or is dropped. The core
+                  never takes a mixture. The core carries on with its frame, its pending set
+                  and its active set.
 both              Both domains start from their reset state, and neither handshake carries a
                   transfer out of the reset.
 ================  ==============================================================================

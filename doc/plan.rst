@@ -366,11 +366,10 @@ each clock pin that would add about 3 mW to 6 mW a macro on top of these
 figures. To avoid counting it, the sign-off configuration reads run-time copies
 of the SRAM views without internal power. Each SRAM clock is gated separately.
 
-At the ``ogu_pair`` level each ``ogu`` is a macro whose timing model states no
-power, and the M8 and M9 grid would be analysed without the current of the two
-blocks. The sign-off configuration of the pair therefore sets
-``power.macro_mw`` for ``ogu`` to the workload power of the block, SRAM figures
-included (see :doc:`verification` for the check on it).
+At the ``ogu_pair`` level the timing model of ``ogu`` states no power. Sign-off
+counts each copy with the power of the macro's own sign-off run, so the M8 and
+M9 grid carries the current of both blocks. In run r12 the pair's 63.8 mW is
+two macros at 31.8 mW and 0.2 mW of its own.
 
 Clock tree
 ~~~~~~~~~~

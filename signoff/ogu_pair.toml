@@ -95,8 +95,8 @@ VSS = [
 # clock at the macros' registers, where the macros' own budgets count from: 150 to 400 ps for core_clk and
 # 70 to 150 ps for ctrl_clk after the pin, taking the harder bound on each side.
 
-# Chain: 489 ps each way, as between two ogu macros. The least input delay is 250 ps, below the 299 ps
-# clock-to-output of the neighbouring macro's fast view.
+# Chain: 489 ps each way, as between two ogu macros. The constraints' least input delay is 200 ps, below the
+# neighbouring macro's earliest clock-to-output at FF with OCV (226 ps), and sign-off allows it up to 250 ps.
 [[timing.port]]
 name = "west_*"
 input_ns = [0.25, 0.889]
