@@ -52,7 +52,14 @@ proc repair_round {round slew_margin setup_margin hold_margin} {
     repair_timing -hold -hold_margin $hold_margin
     puts "groute: hold repair round $round added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
     detailed_placement
-    global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt
+
+    # Route every net again where the repaired nets overflow
+    # The incremental router reroutes only the nets that the repair touched, and in r17 the 608 hold buffers of
+    # ogu_fast's first round overflowed there, on a placement whose full route had none.
+    if {[catch { global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt } message]} {
+        puts "groute: incremental route of repair round $round overflowed ($message), routing every net again"
+        global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_$round.rpt -verbose
+    }
     estimate_parasitics -global_routing
     report_corner_slack $reports/groute_slack_$round.txt groute
 }
