@@ -76,7 +76,7 @@ $(HASH)/cts: $(BUILD)/7_scan.odb $(CTS_SCRIPTS) $(COMMON) $(SDC) FORCE
 $(HASH)/clock: $(BUILD)/8_cts.odb flow/clock.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/groute: $(BUILD)/8_clock.odb flow/groute.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/groute: $(BUILD)/8_clock.odb flow/groute.tcl flow/groute.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/route: $(BUILD)/9_groute.odb flow/droute.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
@@ -134,7 +134,7 @@ $(BUILD)/8_clock.odb: $(HASH)/clock
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/clock.tcl,8_clock)
 
 $(BUILD)/9_groute.odb: $(HASH)/groute
-	$(call run_stage,$(OPENROAD) -no_init -exit flow/groute.tcl,9_groute)
+	$(call run_stage,OPENROAD=$(OPENROAD) flow/groute.sh,9_groute)
 
 $(BUILD)/10_route.odb: $(HASH)/route
 	$(call run_stage,$(OPENROAD) -no_init -exit flow/droute.tcl,10_route)

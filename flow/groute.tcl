@@ -4,9 +4,14 @@ source flow/common.tcl
 source flow/corners.tcl
 source flow/clock_adjust.tcl
 
-# Open the balanced tree
+# Open the balanced tree, or the rerouted first round of an earlier session (flow/groute.sh)
+set resumed [info exists ::env(GROUTE_RESUMED)]
 read_corner_libraries
-read_db $build_dir/8_clock.odb
+if {$resumed} {
+    read_db $build_dir/9_groute_rerouted.odb
+} else {
+    read_db $build_dir/8_clock.odb
+}
 set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
@@ -32,7 +37,7 @@ puts "groute: global routing"
 pin_access
 global_route -congestion_iterations 50 -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
-report_corner_slack $reports/groute_slack_before.txt groute
+report_corner_slack $reports/groute_slack_[expr {$resumed ? "rerouted" : "before"}].txt groute
 clock_adjust::report $clock_report core_clk $west_registers $east_registers
 
 # Repair in two rounds
@@ -53,17 +58,28 @@ proc repair_round {round slew_margin setup_margin hold_margin} {
     puts "groute: hold repair round $round added [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] cells"
     detailed_placement
 
-    # Route every net again where the repaired nets overflow
+    # Route every net again where the first round's repaired nets overflow, and stop the session
     # The incremental router reroutes only the nets that the repair touched, and in r17 the 608 hold buffers of
-    # ogu_fast's first round overflowed there, on a placement whose full route had none.
+    # ogu_fast's first round overflowed there, on a placement whose full route had none. An incremental route
+    # after a full one in the same session then read edge usage 65535 (GRT-0229), so the second round runs in a
+    # new session from the rerouted database.
     if {[catch { global_route -end_incremental -congestion_report_file $reports/congestion_repair_$round.rpt } message]} {
+        if {$round != 1} { error $message }
         puts "groute: incremental route of repair round $round overflowed ($message), routing every net again"
         global_route -congestion_iterations 50 -congestion_report_file $reports/congestion_repair_$round.rpt -verbose
+        estimate_parasitics -global_routing
+        report_corner_slack $reports/groute_slack_$round.txt groute
+        return 0
     }
     estimate_parasitics -global_routing
     report_corner_slack $reports/groute_slack_$round.txt groute
+    return 1
 }
-repair_round 1 0 $setup_margin 5
+if {!$resumed && ![repair_round 1 0 $setup_margin 5]} {
+    write_db $build_dir/9_groute_rerouted.odb
+    puts "groute: wrote $build_dir/9_groute_rerouted.odb for a second session"
+    exit 3
+}
 if {[catch { repair_round 2 15 $setup_margin 8 } message]} {
     # The second round is a refinement; a stop in it leaves the first round's result, said in the log and report.
     puts "groute: WARNING repair round 2 stopped: $message"
@@ -92,6 +108,10 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Check and write
+# An incremental route with no edits ends with the router's overflow check, so that no stop above leaves
+# overflowed routes behind.
+global_route -start_incremental
+global_route -end_incremental
 check_placement -verbose
 check_supply_pins groute
 estimate_parasitics -global_routing
