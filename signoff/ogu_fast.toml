@@ -47,6 +47,12 @@ modes = ["shift"]
 reason = "in shift the resets are held inactive; test_mode may route each pin around its synchroniser for test"
 
 [[crossing]]
+scheme = "static"
+from = ["test_mode"]
+modes = ["shift"]
+reason = "test_mode routes each reset pin around its synchroniser for test; it is set between test phases, several shift periods ahead of the edge that uses it, and holds for the phase"
+
+[[crossing]]
 scheme = "synchroniser"
 from = ["u_cdc.params_request", "u_cdc.params_acknowledge", "u_cdc.status_request", "u_cdc.status_acknowledge"]
 reason = "four-phase level handshakes of the parameter and status snapshots, each level through a two-flop ogu_sync"
