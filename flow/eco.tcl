@@ -424,8 +424,28 @@ dict for {name names} $before_nets {
 }
 puts "eco: $removed cells removed"
 
-# Keep the block when nothing changed
+# Route the nets of swapped pins when no cell changed
+# repair_timing can swap the nets on two inputs of a cell without changing any cell. Their old wires still end
+# on the other pin, which left four nets open in r17's last round of ogu_fast; with other cells changed, the
+# round's routing takes the swapped nets along.
 if {![llength $changed] && !$removed} {
+    foreach inst [$block getInsts] {
+        set names {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} { lappend names [[$iterm getNet] getName] }
+        }
+        if {$names eq [dict get $before_nets [$inst getName]]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            dict set nets [$net getName] $net
+        }
+        puts "eco: pins of [$inst getName] swapped"
+    }
+}
+
+# Keep the block when nothing changed
+if {![llength $changed] && !$removed && ![dict size $nets]} {
     puts "eco: the repairs changed no cell, so the routed block stands"
     write_stage $build_dir/$eco_output.odb
     file copy -force $build_dir/${eco_name}_input.spef $build_dir/$eco_name.spef
