@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
-.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed throughput clean FORCE
+.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 eco4 finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed throughput clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -37,6 +37,7 @@ route: $(BUILD)/10_route.odb
 eco: $(BUILD)/10_eco.odb
 eco2: $(BUILD)/10_eco2.odb
 eco3: $(BUILD)/10_eco3.odb
+eco4: $(BUILD)/10_eco4.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 final: gds
@@ -91,7 +92,14 @@ $(HASH)/eco2: $(BUILD)/10_eco.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/
 $(HASH)/eco3: $(BUILD)/10_eco2.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/finish: $(BUILD)/10_eco3.odb flow/finish.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/eco4: $(BUILD)/10_eco3.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+# The last ECO round of each grade
+# ogu_fast takes a fourth round: in r17 its third round's rerouted nets left -9.0 ps of setup at SS.
+LAST_ECO := $(if $(filter ogu_fast,$(GRADE)),10_eco4,10_eco3)
+
+$(HASH)/finish: $(BUILD)/$(LAST_ECO).odb flow/finish.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/gds: $(BUILD)/final.def FORCE
@@ -151,8 +159,11 @@ $(BUILD)/10_eco2.odb: $(HASH)/eco2
 $(BUILD)/10_eco3.odb: $(HASH)/eco3
 	$(call run_stage,ECO_NAME=eco3 ECO_INPUT=10_eco2 ECO_SPEF=eco2 ECO_OUTPUT=10_eco3 ECO_LAST=1 OPENROAD=$(OPENROAD) flow/eco.sh,10_eco3)
 
+$(BUILD)/10_eco4.odb: $(HASH)/eco4
+	$(call run_stage,ECO_NAME=eco4 ECO_INPUT=10_eco3 ECO_SPEF=eco3 ECO_OUTPUT=10_eco4 ECO_LAST=1 OPENROAD=$(OPENROAD) flow/eco.sh,10_eco4)
+
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(HASH)/finish
-	$(call run_stage,QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/finish.tcl,11_finish)
+	$(call run_stage,FINISH_INPUT=$(LAST_ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/finish.tcl,11_finish)
 
 # Stream the GDS with the platform's layer map
 # The technology file names its LEFs relative to the DEF's folder, or the GDS loses its vias with only a warning.

@@ -5,7 +5,7 @@ source flow/corners.tcl
 
 # Open the last ECO round
 read_corner_libraries
-read_db $build_dir/10_eco3.odb
+read_db $build_dir/[expr {[info exists ::env(FINISH_INPUT)] ? $::env(FINISH_INPUT) : {10_eco3}}].odb
 set ::clock_tree_built 1
 read_constraints
 source $platform_dir/setRC.tcl
