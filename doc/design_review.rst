@@ -150,9 +150,10 @@ in :doc:`verification`.
        power.
      - medium
      - Sign-off counts each ``ogu`` with the power of the macro's own
-       sign-off run, so the drop carries the current of both macros. The
-       pair's 63.8 mW is two macros at 31.8 mW and 0.2 mW of its own.
-     - signoff power and ir checks on ``ogu_pair``, run r12
+       sign-off run, so the drop carries the current of both macros.
+       The pair's 63.7 mW in run r17 is two macros at 31.7 mW
+       and 0.3 mW of its own.
+     - signoff power and ir checks on ``ogu_pair``, run r17
    * - C1
      - The east output budget of 373 ps seems to hold the clock insertion of
        the east register. At SS, 274.6 ps x 1.05 leaves 85 ps for
@@ -234,8 +235,11 @@ in :doc:`verification`.
      - low
      - ``scan_en`` changes only between test phases, several shift periods
        ahead of the edge that uses it, so its hold is out by a written
-       exception. Sign-off times its 2,000 ps bound on the final layout.
-     - sign-off slack on the ``scan_en`` bound, run r11
+       exception. The shift mode leaves ``scan_en`` free, so sign-off times
+       its 2,000 ps bound on the final layout: in run r17
+       its 7,176 paths end at most 597.3 ps after the pin at SS on ``ogu``
+       (+1,402.7 ps of slack) and 581.4 ps on ``ogu_fast``.
+     - sign-off slack of the ``scan_en`` paths in shift mode, run r17
    * - C10
      - The ``ctrl_clk`` tree is not planned.
      - low

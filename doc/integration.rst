@@ -9,19 +9,17 @@ own AXI4-Lite slave on ``ctrl_clk``. The ports and registers are specified in
 :doc:`interface`, the budgets are derived in :doc:`plan`, and the pair is
 described in :doc:`pair`. Every measured figure names the run that made it.
 
-In run r12, ``make signoff`` from a clean checkout built both levels and ran
-their sign-off and the project's own checks, all of which passed. Run r13
-signed off the same layout again with the testbenches of release 1.0.1. Run
-r16 built release 1.0.1's levels again, byte-identical in their final netlist
-and DEF, beside the speed grade ``ogu_fast`` of release 1.1 (see `Speed grade
-ogu_fast`_), and all four levels and every project check passed. The README
-gives each verdict and figure, and :doc:`release` names the releases.
+Run r17 laid out both grades from a clean checkout with the RTL of this
+release and ran their sign-off and the project's own checks. ``ogu`` and its
+pair passed every check (release 1.2). The speed grade ``ogu_fast`` is open
+in this release (see `Speed grade ogu_fast`_). The README gives each verdict
+and figure, and :doc:`release` names the releases.
 
 The row
 -------
 
 Place the instances in R0, side by side with no gap. One instance is
-243.0 x 121.5 um (run r12), which makes the row 1,944.0 um wide. Every east chain
+243.0 x 121.5 um (run r17), which makes the row 1,944.0 um wide. Every east chain
 output lies on the same track and layer as the west chain input of the same
 bit, so each link of the chain is made by abutment alone, with no wire or cell
 between the instances. Drive the west chain inputs of the westernmost instance
@@ -89,9 +87,9 @@ left for the clock arrival difference at the two chain registers      116
 ====================================================================  ========
 
 The arrival difference is your skew between the two ``core_clk`` pins plus the
-spread of the chain port registers inside the macro. With the spread of run r12
-at SS (21.6 ps, see `Clocks`_), keep your skew between the ``core_clk`` pins of
-neighbours within 94 ps at SS. The flat timing of the pair in run r12, on
+spread of the chain port registers inside the macro. With the spread of run r17
+at SS (22.4 ps, see `Clocks`_), keep your skew between the ``core_clk`` pins of
+neighbours within 93 ps at SS. The flat timing of the pair in run r12, on
 both netlists and their extractions, gives the link +379.9 ps of setup and
 +158.6 ps of hold at SS, and +72.5 ps of hold at FF, with both macros clocked
 almost together. At FF the link's hold is the tighter bound, so keep your skew
@@ -122,14 +120,14 @@ every scan port                          shift        5,000        both
 =======================================  ===========  ===========  ==============
 
 Balance your tree against the insertion below, from ``make clock-figures`` on
-the extracted layout of run r12.
+the extracted layout of run r17.
 
 ======  ==================  =========  ============================  ==================
 Corner  ``core_clk`` (ps)   Skew (ps)  Chain port registers (ps)     ``ctrl_clk`` (ps)
 ======  ==================  =========  ============================  ==================
-SS      236.0 to 298.1      62.1       260.6 to 282.2, 21.6 apart    86.2 to 92.0
-TT      183.1 to 242.0      58.9       205.7 to 224.9, 19.2 apart    63.7 to 69.0
-FF      155.2 to 217.3      62.0       173.5 to 195.1, 21.5 apart    51.6 to 56.9
+SS      211.2 to 281.9      70.7       241.1 to 263.5, 22.4 apart    87.2 to 93.4
+TT      162.5 to 232.2      69.7       187.6 to 204.6, 17.1 apart    64.5 to 70.3
+FF      137.2 to 208.1      70.9       158.1 to 175.3, 17.2 apart    52.4 to 58.2
 ======  ==================  =========  ============================  ==================
 
 The script takes each arrival midway between the early and the late one, so
@@ -197,7 +195,7 @@ input setup, input hold, output late and output early arrival port by port
 against a limit of 10 ps. It does so twice, once with the functional drivers
 and loads and an ideal clock edge, and once with a fast drive (inputs without
 wire load and a 12 ps edge at both clock pins, close to what the pair gives).
-In run r12 the worst difference was 1.07 ps at SS, 0.66 ps at TT and 0.57 ps
+In run r17 the worst difference was 1.11 ps at SS, 0.68 ps at TT and 0.57 ps
 at FF, all of them at the fast drive.
 
 Resets and registers
@@ -235,8 +233,8 @@ Chain   Clock         Flops (run r4)
 7       ``ctrl_clk``  380
 ======  ============  ====================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and run r12 flushed all
-8 chains of the final netlist, 7,088 flops in all. Every stage inverts the bit
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and run r17 flushed all
+8 chains of the final netlist, 7,087 flops in all. Every stage inverts the bit
 it passes on, because the ASAP7 scan flop has only an inverted output.
 ``scan_en`` at 1 shifts every chain and opens every clock gate. ``test_mode``
 at 1 passes each reset pin straight to its registers, and the tester then
@@ -252,9 +250,10 @@ You can thread chain ``k`` through the row, as the pair does from its western
 instance to its eastern one, or bring out the chains of each instance
 separately. Some scan inputs ask a large hold at SS, because their chains
 start on a flop late in the clock tree, and the models' hold arcs include the
-macro's OCV. In run r12 the stock hold repair of the pair, to a margin of
-20 ps on its global routes, met hold at every macro input but one, which took
-one buffer, with ``scan_in`` changing no earlier than 170 ps after the clock
+macro's OCV. In run r17 the stock hold repair of the pair, to a margin of
+20 ps on its global routes, met hold at every macro input with 155 buffers, and
+the padding step behind it added none, with ``scan_in`` changing no earlier
+than 170 ps after the clock
 pin. Repair your hold with a margin that covers the difference between your
 estimate and your extraction, since the pair lost 9.5 ps there.
 
@@ -288,17 +287,17 @@ The static IR-drop limit of 2% per rail is shared between the levels, because
 their drops add:
 
 ==============================================  =======  ===============================
-Level                                           Limit    Run r12
+Level                                           Limit    Run r17
 ==============================================  =======  ===============================
-``ogu``, M1 to M7                               1.2%     ``VDD`` 0.808%, ``VSS`` 0.783%
-your grid from the bumps to the M7 straps,      0.8%     ``VDD`` 0.771%, ``VSS`` 0.529%
+``ogu``, M1 to M7                               1.2%     ``VDD`` 0.781%, ``VSS`` 1.055%
+your grid from the bumps to the M7 straps,      0.8%     ``VDD`` 0.77%, ``VSS`` 0.53%
 measured on ``ogu_pair``
 ==============================================  =======  ===============================
 
 The drops rest on the power that sign-off analysed at the typical corner with
-the activity of the testbench on the final netlist, 31.8 mW for one ``ogu``
-and 63.8 mW for the pair (run r12). A row of eight therefore draws about
-255 mW. The SRAM part of that power is not analysed but fixed, at 2.5 mW for
+the activity of the testbench on the final netlist, 31.7 mW for one ``ogu``
+and 63.7 mW for the pair (run r17). A row of eight therefore draws about
+254 mW. The SRAM part of that power is not analysed but fixed, at 2.5 mW for
 each of the six ``fakeram_256x128`` and 1.2 mW for each of the four
 ``fakeregfile_128x64``, 19.8 mW for each instance. Sign-off reads copies of
 the SRAM views without their own clock-edge energy, so that these figures
@@ -321,11 +320,14 @@ on them and are estimates:
 Speed grade ``ogu_fast``
 ------------------------
 
-Release 1.1 adds the speed grade ``ogu_fast``, the same RTL hardened for a
-``core_clk`` of 800 ps (1.25 GHz) at SS. It is a drop-in for the slot of
-``ogu``: a row may hold either grade, and a chip takes one or the other
-without a floorplan change. Its package ``build/handoff/ogu_fast`` has the
-same file names as ``build/handoff/ogu``.
+The speed grade ``ogu_fast`` is the same RTL hardened for a ``core_clk`` of
+800 ps (1.25 GHz) at SS. It is a drop-in for the slot of ``ogu``: a row may
+hold either grade, and a chip takes one or the other without a floorplan
+change. Its package ``build/handoff/ogu_fast`` has the same file names as
+``build/handoff/ogu``. The grade is open on the RTL of release 1.2: its layout
+of run r17 misses setup at SS by 3.0 ps. Release 1.1's package of the grade
+(run r16) holds the RTL before the evidence-count mend. The grade's figures
+below are release 1.1's.
 
 What is the same in both grades:
 
@@ -344,20 +346,20 @@ What is the same in both grades:
 What differs:
 
 =================================  ===========================  ===========================
-Item                               ``ogu`` (release 1.0.1)      ``ogu_fast`` (release 1.1)
+Item                               ``ogu`` (release 1.2)        ``ogu_fast`` (release 1.1)
 =================================  ===========================  ===========================
 ``core_clk`` at SS                 889 ps                       800 ps
 ``west_*`` input budget            489 ps                       480 ps
 ``east_*`` output budget           489 ps                       440 ps
 scan ports of chains 0 to 6, func  444.5 ps                     400 ps
 abutted link (period less 3%)      862 ps                       776 ps
-Liberty models                     release 1.0's                the grade's, same pins
-power at TT, one macro             31.8 mW (run r12)            35.3 mW (run r16)
-current at TT (0.70 V)             45.4 mA                      50.4 mA
+Liberty models                     the grade's                  the grade's, same pins
+power at TT, one macro             31.7 mW (run r17)            35.3 mW (run r16)
+current at TT (0.70 V)             45.3 mA                      50.4 mA
 static IR drop, block / your grid  1.2% / 0.8% of the 2%        1.1% / 0.9% of the 2%
-drop measured, block / pair        0.81% / 0.77% (run r12)      0.80% / 0.857% (run r16)
+drop measured, block / pair        1.05% / 0.77% (run r17)      0.80% / 0.857% (run r16)
 SRAM power assumed for IR          2.5 and 1.2 mW               2.78 and 1.34 mW
-SLVT cells                         2.65%                        2.62%
+SLVT cells                         2.58%                        2.62%
 =================================  ===========================  ===========================
 
 The chain input budget of ``ogu_fast`` is 40 ps above the 440 ps that its
@@ -377,8 +379,9 @@ pair). A row of eight ``ogu_fast`` draws about 283 mW at TT.
 Open items
 ----------
 
-No target is open in release 1.0.1 or release 1.1, so neither package comes
-with a ``signoff/pending`` list. :doc:`release` lists the known weaknesses.
+No target of ``ogu`` is open in release 1.2, and its package comes with no
+``signoff/pending`` list. ``ogu_fast`` is open on the RTL of release 1.2 (see
+`Speed grade ogu_fast`_). :doc:`release` lists the known weaknesses.
 
 Hand-off package
 ----------------

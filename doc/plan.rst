@@ -368,8 +368,7 @@ of the SRAM views without internal power. Each SRAM clock is gated separately.
 
 At the ``ogu_pair`` level the timing model of ``ogu`` states no power. Sign-off
 counts each copy with the power of the macro's own sign-off run, so the M8 and
-M9 grid carries the current of both blocks. In run r12 the pair's 63.8 mW is
-two macros at 31.8 mW and 0.2 mW of its own.
+M9 grid carries the current of both blocks. In run r17 the pair's 63.7 mW is two macros at 31.7 mW and 0.3 mW of its own.
 
 Clock tree
 ~~~~~~~~~~
@@ -565,12 +564,14 @@ inside the bound. The placement stage therefore rebuilds the net as a tree. The
 pins are split in turn along the wider side of their box, into eight groups a
 level, down to leaves of at most 16 pins, and each group is driven by a buffer
 at its centre. On the placement of run r9 the tree reaches its last pin in
-555 ps at SS, 1.4 ns inside the bound.
+555 ps at SS, 1.4 ns inside the bound. The shift mode leaves ``scan_en`` free,
+so that sign-off times the bound on the final layout: in run r17 its 7,176 paths reach their last pin 597.3 ps after
+the pin at SS on ``ogu`` (+1,402.7 ps of slack) and 581.4 ps on ``ogu_fast``.
 
 Speed grade ``ogu_fast``
 ------------------------
 
-``ogu_fast`` is the same RTL (commit ``527f125``, ``LANES`` = 4) hardened for
+``ogu_fast`` is the same RTL (commit ``3f1c881``, ``LANES`` = 4) hardened for
 a ``core_clk`` of 800 ps (1.25 GHz) at SS, 0.63 V, 100 C with 5% OCV. It keeps
 the outline (243.0 x 121.5 um), every pin on its track and layer, the M7
 supply straps and the pin-order file, so you can put either grade in the same
@@ -791,6 +792,6 @@ and loads. Hold at FF is therefore met with the same cells and repair margins
 as in release 1.0 (+0.7 ps at a particle SRAM data input at sign-off).
 ``make check-layout`` holds SLVT to 35% of cells.
 
-The RTL stays frozen at ``527f125`` for the grade. If a class cannot close by
+The RTL stays frozen at ``3f1c881`` for both grades. If a class cannot close by
 implementation, an RTL change needs its timing report as the reason, and both
 grades are then signed off on the changed RTL.

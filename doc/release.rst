@@ -1,6 +1,78 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is ``ogu`` at 889 ps laid out again from RTL that mends one fault,
+with sign-off timing the ``scan_en`` bound. It is the commit that adds run r17's sign-off figures to ``runs/signoff.csv``, named in the run record. The
+speed grade ``ogu_fast`` was laid out from the same RTL in the same run, and
+it is open (see Open items); release 1.1's package of the grade holds the
+RTL before the mend.
+
+What changed:
+
+- ``rtl/ogu_sequencer.sv`` clears the evidence count on the edge at which
+  send ends. The count had been cleared one cycle after the phase turned
+  idle, so an evidence beat in the slot right after the status beat's slot
+  was refused as a 129th beat (``ERRORS.EVIDENCE``) and lost. The
+  testbench's ``test_evidence_turn`` runs as part of ``test=cases``.
+- The shift modes leave ``scan_en`` free, so that sign-off times the 2,000 ps
+  bound from ``scan_en`` on the final layout, and list ``test_mode`` as a
+  static input in shift mode (``signoff/ogu.toml``, ``signoff/ogu_fast.toml``).
+- The global-route stage runs the second repair round in a new session when
+  the first round's incremental route overflows, and an ECO round that only
+  swaps pins routes the swapped nets again (runs/r17_release_1_2.rst).
+
+The release rests on run r17 (``runs/r17_release_1_2.rst``).
+
+Verdicts
+~~~~~~~~
+
+==================  ===================================================
+Level               Run r17, the steps of ``make signoff``
+==================  ===================================================
+``ogu``             SIGNOFF PASS, 28 checks
+``ogu_pair``        SIGNOFF PASS, 27 checks
+``ogu_fast``        not signed off: slack fails at SS (-3.0 ps)
+``ogu_fast_pair``   not signed off
+==================  ===================================================
+
+The checks of the project's own on ``ogu`` pass in the same run: the layout
+(SLVT 2.58% of 44,976 cells), the clock figures (skew 70.7 ps and port
+registers 22.4 ps apart at SS, insertion at most 281.9 ps), the model
+comparison (worst 1.11 ps at SS, fast drive), the scan flush (8 chains, 7,087
+flops), the four-state reset, the bench clocks (489 and 321 runs) and the
+flat timing of the pair (setup +3.59 ps and hold +10.27 ps at SS, hold +5.08 ps at FF; the link +340.8 ps of setup, +175.7 ps of hold at SS and +75.0 ps at FF). Sign-off times the ``scan_en`` bound in
+shift mode: its 7,176 paths end at most 597.3 ps after the pin at SS, with
++1,402.7 ps of slack.
+
+``runs/signoff.csv`` holds run r17's figures of ``ogu`` and ``ogu_pair``, and
+release 1.1's (run r16) of ``ogu_fast`` and ``ogu_fast_pair``. The package of
+release 1.2 is ``build/handoff/ogu`` of run r17. Its manifest names commit
+``6f07197``, at which the clone built it, with a clean tree, and no run name,
+because ``make signoff`` sets none. The later commits change the ECO and
+finish scripts only in paths that none of ``ogu``'s rounds takes (see Open
+items).
+
+Open items
+~~~~~~~~~~
+
+- ``ogu_fast`` misses setup at SS by 3.0 ps on six endpoints in run r17's
+  sign-off (``u_egress`` entry registers and clock-gate enables, from
+  ``u_datapath.g_lane[3].u_lane.hold``). Its last two ECO rounds met those
+  paths on the wire load models of the ECO's repair by swapping the pins of
+  two cells, and the extraction of the rerouted nets read -9.0 ps after the
+  third round and -3.0 ps after the fourth. The grade's views, package and
+  pair were built on that layout, but the pair and the grade's own checks
+  were not signed off, and the grade has no release on the current RTL.
+- A clean rebuild at the release commit has not been run. The ECO stages of
+  ``ogu`` and the first two of ``ogu_fast`` were kept from before
+  ``3c6212e``, whose change to ``flow/eco.tcl`` runs only in a round that
+  changes no cell; their stamps were rewritten for it (run record, section
+  Sign-off of the first layouts).
+- ``signoff run --release`` was not run on release 1.2.
+
 Release 1.1
 -----------
 

@@ -8,63 +8,73 @@ scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Routed ogu macro (run r12; `ogu_fast` in runs/ogu_fast_routed.png)](runs/ogu_routed.png)
+![Routed ogu macro (run r17; `ogu_fast` in runs/ogu_fast_routed.png, run r14)](runs/ogu_routed.png)
 
 The macro comes in two speed grades of the same RTL, each routed to GDS with
 its hand-off package and an abutted pair that proves the package:
 
-- `ogu`, release 1.0.1, with `core_clk` at 889 ps (1.125 GHz);
-- `ogu_fast`, release 1.1, with `core_clk` at 800 ps (1.25 GHz), a drop-in
-  for the same slot: the same outline, pins on the same tracks, pin-order
-  file and M7 supply straps.
+- `ogu`, release 1.2, with `core_clk` at 889 ps (1.125 GHz);
+- `ogu_fast`, with `core_clk` at 800 ps (1.25 GHz), a drop-in for the same
+  slot: the same outline, pins on the same tracks, pin-order file and M7
+  supply straps. Its layout of the current RTL is open (see below), and its
+  last signed-off package, release 1.1, predates the RTL mend.
 
-Release 1.1 rests on run r16, `make signoff SIGNOFF_ARGS=--record` from a
-clean clone with an empty HOME (`runs/r16_release_1_1.rst`), which built both
-grades side by side and signed off all four levels: `SIGNOFF PASS` for `ogu` (28 checks), `ogu_pair` (27), `ogu_fast` (28) and `ogu_fast_pair` (27), and every check of the project's own passes on both grades in the same run. `signoff run --release`
-passes on all four levels at commit `dbbe346`, which is release 1.1
-(`doc/release.rst`).
-Release 1.0's macro and pair come out of r16 byte-identical to run r12's
-(the macro's databases up to `8_clock.odb`, and its `final.def` and
-`final.v`; every database of the pair), and keep r12's figures. Nothing is
-open in `signoff/pending`. Every figure below names the run that measured it.
+Release 1.2 rests on run r17 (`runs/r17_release_1_2.rst`), which laid both
+grades out again from a clean clone with an empty HOME, with the evidence
+count cleared on the edge at which send ends and the `scan_en` bound timed in
+shift mode. The steps of `make signoff` for `ogu`, run as soon as the
+grade was built, gave `SIGNOFF PASS` for `ogu` (28 checks) and `ogu_pair`
+(27 checks), and every check of the project's own passes on `ogu`
+(`scripts/signoff_all.sh`).
 
-RTL freeze: the `ogu` RTL is frozen at commit `527f125` with `LANES` = 4,
-39,070 synthesis cells and a die of 243.0 x 121.5 um, which a starting
-utilisation of 54% gives. A later change to `rtl/` needs a reason from a
-report, a review finding or a failing test, and none has been made since;
-both grades harden the same RTL.
+`ogu_fast` is open. Its last ECO rounds of r17 end at -3.0 ps of setup at SS on
+the flow's extraction, on the egress entry registers and their clock-gate
+enables, because the ECO's repair, which times the routed block on wire load
+models, meets them by swapping the pins of two cells, and the extraction of
+the rerouted nets reads worse. Its sign-off in r17 ran without `--record` and
+was stopped unfinished at the session's end: slack fails with -3.0 ps on six
+endpoints at SS, and crossings, lvs (the four opens of an earlier round
+fixed), grid and equivalence pass. Nothing is listed in
+`signoff/pending`, because the locked list allows no row for it. Every figure
+below names the run that measured it.
+
+RTL freeze: both grades harden the RTL of commit `3f1c881` with `LANES` = 4
+and a die of 243.0 x 121.5 um, which a starting utilisation of 54% gives. Its
+one change from the RTL frozen at `527f125` clears the evidence count on the
+edge at which send ends, for the failing test `test_evidence_turn`. A change
+to `rtl/` needs a reason from a report, a review finding or a failing test.
 
 The SRAM views are characterised at the typical corner only. Their timing at
 SS and FF carries a 10% derate, and the SRAM part of the power that the IR
 analysis spreads over the grid is a fixed figure, so every timing figure on an
 SRAM path and every IR figure below is an estimate.
 
-| Target | Limit, `ogu` / `ogu_fast` | `ogu` (release 1.0.1) | `ogu_fast` (release 1.1), run r16 | Check |
+| Target | Limit, `ogu` / `ogu_fast` | `ogu` (release 1.2), run r17 | `ogu_fast`, run r17 (open) | Check |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 / 800 ps | worst setup slack +6.6 ps (r12) | worst setup slack +3.4 ps | sign-off |
-| Hold at SS and FF | no negative slack | +17.4 ps at SS, +5.0 ps at FF (r12) | +9.8 ps at SS, +0.7 ps at FF | sign-off |
-| Control clock | 1,778 ps | met (r12) | met | sign-off |
-| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles (r13) | 2,073 cycles at 0.800 ns | sign-off bench (test=workload) |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches (r13) | 99.7% of lines, 99.8% of branches | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (r13) | 29 of 30, 19 of 20 | sign-off |
-| Bench clocks | the control clock at its own period, asynchronous to the core clock | every test at fourteen clock settings: 489 and 321 runs pass (r13) | every test at fourteen clock settings: 489 and 321 runs pass | `make bench-clocks` |
-| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start, 57.0% at the end (r12) | 243.0 x 121.5 um, 53.9% at start, 57.4% at the end | `make check-layout` |
-| Pins | chain west and east on matched tracks, rest north, south empty; `ogu_fast` equal to release 1.0's | 137 matched pairs, south empty, VDD and VSS on M7 (r12) | abstract outline and 413 pins, and the 466 lines of the pin-order file, equal to release 1.0's | `make check-layout` |
-| Signal layers | M1 to M7 | M2 to M7 used (r12) | M2 to M7 used | sign-off |
-| SLVT share | at most 35% | 2.65% of 44,938 cells (r12) | 2.62% of 45,769 cells (1,199 SLVT) | `make check-layout` |
-| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers (r12) | no overflow, 0 router and 0 DRC markers | sign-off |
-| Clock insertion, every corner | 350 ps | 236.0 to 298.1 ps at SS (r12) | 241.4 to 298.1 ps at SS | `make clock-figures` |
-| Clock skew, every corner | 80 ps | 62.1 ps at SS, 58.9 at TT, 62.0 at FF (r12) | 56.7 ps at SS, 55.7 at TT, 61.7 at FF | `make clock-figures` |
-| West and east port registers | within 25 ps | 21.6 ps at SS, 19.2 at TT, 21.5 at FF (r12) | 19.5 ps at SS, 17.0 at TT, 16.0 at FF | `make clock-figures` |
-| Clock-pin slew at TT | 60 ps | 42.2 ps (r12) | 39.1 ps | sign-off |
-| Static IR drop in the block | 1.2% / 1.1% | 0.81% on VDD at 31.8 mW (r12, estimate) | 0.80% on VDD at 35.3 mW (estimate) | sign-off |
-| Timing models against the layout, two drives | within 10 ps | worst 1.07 ps at SS, 0.66 at TT, 0.57 at FF (r12) | worst 1.12 ps at SS, 0.72 at TT, 0.55 at FF | `make liberty-vs-extracted` |
-| Abutted pair on the models | setup and hold at SS and FF | setup +20.4 ps, hold +8.7 ps at SS (r12) | setup +9.0 ps at SS, hold +4.6 ps at SS and +1.5 ps at FF | pair sign-off |
-| Abutted pair, flat | setup and hold at SS, hold at FF | setup +6.6 ps at SS, hold +8.1 ps at SS and +5.0 ps at FF; the link +379.9 ps of setup, +158.6 ps of hold at SS, +72.5 ps at FF (r12) | setup +3.45 ps at SS, hold +3.90 ps at SS and +0.70 ps at FF; the link +307.2 ps of setup, +190.1 ps of hold at SS, +82.1 ps at FF | `make pair-flat-timing` |
-| Pair IR drop, bumps to M7 | 0.8% / 0.9% | 0.77% on VDD at 63.8 mW (r12, estimate) | 0.857% on VDD at 70.8 mW (estimate) | pair sign-off |
-| Scan flush | every chain | 8 chains, 7,088 flops pass (r12) | 8 chains, 7,088 flops pass | `make scan-flush` |
-| Four-state reset | no control output unknown | pass (r12) | pass | `make reset-four-state` |
-| `scan_en` | within its 2,000 ps bound | a tree of 585 buffers, 555 ps at SS on r9's placement | met (its `set_max_delay` bound) | sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 / 800 ps | worst setup slack +3.5 ps | worst setup slack -3.0 ps on 6 endpoints, a miss | sign-off |
+| Hold at SS and FF | no negative slack | +27.0 ps at SS, +5.1 ps at FF in the functional mode, +4.8 ps at FF in shift | +23.6 ps at SS, +5.0 ps at FF in shift; the functional FF corner was not reported before the stop | sign-off |
+| Control clock | 1,778 ps | met | met | sign-off |
+| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | 2,073 cycles at 0.800 ns (bench on the RTL) | sign-off bench (test=workload) |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | not measured in r17 | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | not measured in r17 | sign-off |
+| Bench clocks | the control clock at its own period, asynchronous to the core clock | every test at fourteen clock settings: 489 and 321 runs pass | not run on r17's RTL for this grade (same testbench and RTL) | `make bench-clocks` |
+| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start | 243.0 x 121.5 um | `make check-layout` |
+| Pins | chain west and east on matched tracks, rest north, south empty; `ogu_fast` equal to release 1.0's | 137 matched pairs, south empty, VDD and VSS on M7 | not checked in r17 | `make check-layout` |
+| Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | sign-off |
+| SLVT share | at most 35% | 2.58% of 44,976 cells | not checked in r17 | `make check-layout` |
+| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | no overflow, 0 router markers | sign-off |
+| Clock insertion, every corner | 350 ps | 211.2 to 281.9 ps at SS | not measured in r17 | `make clock-figures` |
+| Clock skew, every corner | 80 ps | 70.7 ps at SS, 69.7 at TT, 70.9 at FF | not measured in r17 | `make clock-figures` |
+| West and east port registers | within 25 ps | 22.4 ps at SS, 17.1 at TT, 17.2 at FF | not measured in r17 | `make clock-figures` |
+| Clock-pin slew at TT | 60 ps | 38.2 ps | not measured in r17 | sign-off |
+| Static IR drop in the block | 1.2% / 1.1% | 0.78% on VDD and 1.05% on VSS at 31.7 mW (estimate) | not measured in r17 | sign-off |
+| Timing models against the layout, two drives | within 10 ps | worst 1.11 ps at SS, 0.68 at TT, 0.57 at FF | not measured in r17 | `make liberty-vs-extracted` |
+| Abutted pair on the models | setup and hold at SS and FF | setup +13.1 ps at SS, hold +11.1 ps at SS, +16.1 at TT and +12.5 at FF | not signed off in r17 | pair sign-off |
+| Abutted pair, flat | setup and hold at SS, hold at FF | setup +3.59 ps and hold +10.27 ps at SS, hold +5.08 ps at FF; the link +340.8 ps of setup, +175.7 ps of hold at SS and +75.0 ps at FF | not run in r17 | `make pair-flat-timing` |
+| Pair IR drop, bumps to M7 | 0.8% / 0.9% | 0.77% on VDD and 0.53% on VSS at 63.7 mW (estimate) | not signed off in r17 | pair sign-off |
+| Scan flush | every chain | 8 chains, 7,087 flops pass | not run in r17 | `make scan-flush` |
+| Four-state reset | no control output unknown | pass | not run in r17 | `make reset-four-state` |
+| `scan_en` | within its 2,000 ps bound | 7,176 paths, the latest 597.3 ps after the pin at SS, +1,402.7 ps of slack | the latest 581.4 ps at SS, +1,418.6 ps of slack | sign-off (shift mode) |
 
 Known weaknesses, the two surviving mutants among them, are listed in
 `doc/verification.rst` and `doc/release.rst`. `make GRADE=ogu_fast ...`
@@ -73,8 +83,8 @@ package in `build/handoff/ogu_fast` and its pair `ogu_fast_pair` in
 `build/ogu_fast_pair`; `doc/plan.rst` (section Speed grade `ogu_fast`) gives
 its budgets, and `doc/integration.rst` what differs between the grades.
 
-CI, with the early sign-off of all four levels, passed in 1,495 s on a clean
-clone of commit `320b9dd`, on seven cores beside run r16.
+CI, with the early sign-off of all four levels, passed in 2,349 s on a clean
+clone of commit `5fbe638`, at the lowest priority beside run r17.
 
 ## Hand-off package
 
@@ -131,13 +141,14 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | Target | Result |
 |---|---|
 | `make synth` | `build/ogu/synth.v` and `build/ogu/synth_stat.txt` |
-| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, and `eco4` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
 | `make finish`, `make gds` | `build/ogu/final.odb`, `final.def`, `final.v` and `final.gds` |
 | `make views` | abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC and pin-order file in `build/ogu/views/` |
 | `make handoff` | the hand-off package in `build/handoff/ogu/`: GDS, the views above, one SDC a mode and a manifest (`RUN=name` records the run) |
 | `make handoff-check` | the abstract and model checks on the package as shipped |
 | `make check-layout`, `clock-figures`, `scan-flush`, `reset-four-state`, `liberty-vs-extracted` | the project's own checks, in `build/checks/` |
 | `make bench-clocks` | every test of both testbenches at fourteen clock settings, in `build/checks/bench_clocks/` |
+| `make throughput` | tile cycles of random and lattice tiles at two, three and four lanes, in `build/throughput/summary.txt`; a measurement, not a check |
 | `make pair-gds` | the `ogu_pair` level in `build/ogu_pair/` |
 | `make signoff` | both grades and their pairs built side by side, `signoff run` on each of the four levels, every project check of both grades, and `build/signoff/summary.txt` |
 | `make check` | the floorplan and scan check on the placed database |
