@@ -5,7 +5,7 @@ Release 1.2
 -----------
 
 Release 1.2 is ``ogu`` at 889 ps laid out again from RTL that mends one fault,
-with sign-off timing the ``scan_en`` bound. It is the commit that adds run r17's sign-off figures to ``runs/signoff.csv``, named in the run record. The
+with sign-off timing the ``scan_en`` bound. It is commit ``de79638``, which adds run r17's sign-off figures to ``runs/signoff.csv``. The
 speed grade ``ogu_fast`` was laid out from the same RTL in the same run, and
 it is open (see Open items); release 1.1's package of the grade holds the
 RTL before the mend.

@@ -177,6 +177,12 @@ four-state reset                       pass
 bench clocks                           489 and 321 runs pass
 =====================================  =============================================
 
+Release
+-------
+
+Commit ``de79638`` adds the figures of ``ogu`` and ``ogu_pair`` that ``--record``
+wrote in the clone to ``runs/signoff.csv``, and is release 1.2.
+
 What was not run
 ----------------
 
