@@ -768,8 +768,14 @@ LVT gate, and it leaks far more, so SLVT is kept for what LVT and RVT cannot
 close. Synthesis maps the logic for 800 ps from LVT and RVT cells, with LVT
 flops. Each repair stage (placement, clock tree, global route) first repairs
 setup with LVT and RVT only, and then once more with SLVT allowed, which swaps
-only the cells of the paths still failing. The ECO on the routed block uses
-no SLVT. The clock tree and its gates are SLVT in both grades.
+only the cells of the paths still failing. The ECO rounds on the routed block
+use no SLVT. For ``ogu_fast`` a last stage (``flow/vt_swap.tcl``) then swaps
+cells on the paths still short of 3 ps at SS to the next faster flavour with
+the same footprint and pins, RVT to LVT or LVT to SLVT, timed on the last
+round's extraction, since no wire changes. The ECO rounds' repair times the
+cells and nets it changes without parasitics, and in run r17 it met the last
+paths by pin swaps that the extraction of the rerouted nets read at -3.0 ps.
+The clock tree and its gates are SLVT in both grades.
 
 The SRAM parts of a path do not get faster with the Vt of the cells around
 them. The read (about 240 ps) and the setup (about 55 ps) come from the

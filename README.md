@@ -141,7 +141,7 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | Target | Result |
 |---|---|
 | `make synth` | `build/ogu/synth.v` and `build/ogu/synth_stat.txt` |
-| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, and `eco4` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, and `eco4` and `vt` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
 | `make finish`, `make gds` | `build/ogu/final.odb`, `final.def`, `final.v` and `final.gds` |
 | `make views` | abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC and pin-order file in `build/ogu/views/` |
 | `make handoff` | the hand-off package in `build/handoff/ogu/`: GDS, the views above, one SDC a mode and a manifest (`RUN=name` records the run) |
@@ -155,7 +155,7 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make prior-table` | regenerates `rtl/ogu_prior_rom.sv` |
 | `make picture` | `runs/ogu_placed.png` from the last detailed placement |
-| `make picture-routed` | `runs/ogu_routed.png` from the routed database |
+| `make picture-routed` | `runs/<grade>_routed.png` from the routed database |
 
 A stage is redone only when the content of its inputs changes. Each OpenROAD
 stage of `ogu` runs at 8 threads and each of `ogu_fast` at 7, so that both
