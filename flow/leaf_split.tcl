@@ -60,7 +60,8 @@ dict for {name sinks} $leaves {
     set net [$block findNet $name]
     set buffer_name [clock_adjust::unique_name clock_far]
     set buffer [odb::dbInst_create $block $far_master $buffer_name]
-    set far_net [odb::dbNet_create $block $buffer_name]
+    # The net takes a name of its own: STA reads a SPEF node of a net named like an instance as that instance's pin.
+    set far_net [odb::dbNet_create $block ${buffer_name}_net]
     $far_net setSigType CLOCK
     if {[$net getNonDefaultRule] ne "NULL"} { $far_net setNonDefaultRule [$net getNonDefaultRule] }
     [$buffer findITerm A] connect $net
