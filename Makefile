@@ -21,7 +21,7 @@ COMMON := flow/settings.tcl flow/common.tcl
 CTS_SCRIPTS := flow/cts.tcl $(addprefix flow/cts/,gates.tcl leaves.tcl repair.tcl report.tcl)
 CLOCK_ADJUST := flow/clock_adjust.tcl $(addprefix flow/clock_adjust/,arrival.tcl edit.tcl leaves.tcl balance.tcl report.tcl)
 
-.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 eco4 leaf vt finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed throughput clean FORCE
+.PHONY: signoff handoff sram-views synth floorplan pdn place repair detail scan cts clock groute route eco eco2 eco3 eco4 leaf trim vt finish gds final check ci-flow ci ci-function ci-layout ci-early ci-early-pair cases prior-table picture picture-routed throughput clean FORCE
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -39,6 +39,7 @@ eco2: $(BUILD)/10_eco2.odb
 eco3: $(BUILD)/10_eco3.odb
 eco4: $(BUILD)/10_eco4.odb
 leaf: $(BUILD)/10_leaf.odb
+trim: $(BUILD)/10_trim.odb
 vt: $(BUILD)/10_vt.odb
 finish: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
@@ -100,13 +101,17 @@ $(HASH)/eco4: $(BUILD)/10_eco3.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow
 $(HASH)/leaf: $(BUILD)/10_eco4.odb flow/leaf_split.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/vt: $(BUILD)/10_leaf.odb flow/vt_swap.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/trim: $(BUILD)/10_leaf.odb flow/trim_hold.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
+	$(stamp)
+
+$(HASH)/vt: $(BUILD)/10_trim.odb flow/vt_swap.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 # The last ECO stage of each grade
 # ogu_fast takes a fourth round, since in r17 its third round's rerouted nets left -9.0 ps of setup at SS. In r18
 # three clock pins of its fourth round were over sign-off's slew limit, and that round's rerouted nets left
-# -3.0 ps of setup at SS: a leaf split and then a Vt swap on the split's extraction follow.
+# -3.0 ps of setup at SS: a leaf buffer follows, then a trim of hold buffers on the west chain inputs, since
+# ogu_fast_pair missed setup there, and a Vt swap on the trim's extraction.
 LAST_ECO := $(if $(filter ogu_fast,$(GRADE)),10_vt,10_eco3)
 
 $(HASH)/finish: $(BUILD)/$(LAST_ECO).odb flow/finish.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
@@ -176,9 +181,13 @@ $(BUILD)/10_eco4.odb: $(HASH)/eco4
 $(BUILD)/10_leaf.odb: $(HASH)/leaf
 	$(call run_stage,LEAF_INPUT=10_eco4 LEAF_SPEF=eco4 LEAF_OUTPUT=10_leaf $(OPENROAD) -no_init -exit flow/leaf_split.tcl,10_leaf)
 
-# Swap cells on the paths short of margin to a faster flavour, timed on the leaf split's extraction
+# Take a hold buffer out of each west chain input that the pair times short of setup
+$(BUILD)/10_trim.odb: $(HASH)/trim
+	$(call run_stage,TRIM_INPUT=10_leaf TRIM_SPEF=leaf TRIM_OUTPUT=10_trim $(OPENROAD) -no_init -exit flow/trim_hold.tcl,10_trim)
+
+# Swap cells on the paths short of margin to a faster flavour, timed on the trim's extraction
 $(BUILD)/10_vt.odb: $(HASH)/vt
-	$(call run_stage,VT_INPUT=10_leaf VT_SPEF=leaf VT_OUTPUT=10_vt $(OPENROAD) -no_init -exit flow/vt_swap.tcl,10_vt)
+	$(call run_stage,VT_INPUT=10_trim VT_SPEF=trim VT_OUTPUT=10_vt $(OPENROAD) -no_init -exit flow/vt_swap.tcl,10_vt)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(HASH)/finish
 	$(call run_stage,FINISH_INPUT=$(LAST_ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/finish.tcl,11_finish)
