@@ -236,10 +236,11 @@ in :doc:`verification`.
      - ``scan_en`` changes only between test phases, several shift periods
        ahead of the edge that uses it, so its hold is out by a written
        exception. The shift mode leaves ``scan_en`` free, so sign-off times
-       its 2,000 ps bound on the final layout: in run r17
-       its 7,176 paths end at most 597.3 ps after the pin at SS on ``ogu``
-       (+1,402.7 ps of slack) and 581.4 ps on ``ogu_fast``.
-     - sign-off slack of the ``scan_en`` paths in shift mode, run r17
+       its 2,000 ps bound on the final layout: its 7,176 paths end at
+       most 597.3 ps after the pin at SS on ``ogu`` (+1,402.7 ps of slack,
+       run r17) and 581.4 ps on ``ogu_fast`` (+1,418.6 ps, run r18).
+     - sign-off slack of the ``scan_en`` paths in shift mode, runs r17
+       (``ogu``) and r18 (``ogu_fast``)
    * - C10
      - The ``ctrl_clk`` tree is not planned.
      - low

@@ -9,11 +9,12 @@ own AXI4-Lite slave on ``ctrl_clk``. The ports and registers are specified in
 :doc:`interface`, the budgets are derived in :doc:`plan`, and the pair is
 described in :doc:`pair`. Every measured figure names the run that made it.
 
-Run r17 laid out both grades from a clean checkout with the RTL of this
-release and ran their sign-off and the project's own checks. ``ogu`` and its
-pair passed every check (release 1.2). The speed grade ``ogu_fast`` is open
-in this release (see `Speed grade ogu_fast`_). The README gives each verdict
-and figure, and :doc:`release` names the releases.
+Release 1.3 holds both grades on the RTL of commit ``3f1c881``. Run r17 laid
+out both grades from a clean checkout, and ``ogu`` and its pair passed every
+check of sign-off and of the project's own. Run r18 took r17's layout of
+``ogu_fast`` on from its last ECO round at commit ``53f9ff4``, and the grade
+and its pair passed every check (see `Speed grade ogu_fast`_). The README
+gives each verdict and figure, and :doc:`release` names the releases.
 
 The row
 -------
@@ -324,17 +325,17 @@ The speed grade ``ogu_fast`` is the same RTL hardened for a ``core_clk`` of
 800 ps (1.25 GHz) at SS. It is a drop-in for the slot of ``ogu``: a row may
 hold either grade, and a chip takes one or the other without a floorplan
 change. Its package ``build/handoff/ogu_fast`` has the same file names as
-``build/handoff/ogu``. The grade is open on the RTL of release 1.2: its layout
-of run r17 misses setup at SS by 3.0 ps. Release 1.1's package of the grade
-(run r16) holds the RTL before the evidence-count mend. The grade's figures
-below are release 1.1's.
+``build/handoff/ogu``. Release 1.3's package of the grade is run r18's, whose
+manifest names run r18 and commit ``53f9ff4``; release 1.1's package (run
+r16) holds the RTL before the evidence-count mend. The grade's figures below
+are run r18's unless another run is named.
 
 What is the same in both grades:
 
 * the outline (243.0 x 121.5 um) and the abstract's pins: the layout check
   of the grade compares the outline and every pin of its LEF, with its layer
   and shapes, and its pin-order file with release 1.0's package, and both are
-  equal (run r16). The abstract's obstructions of M1 to M7 start 0.133 um
+  equal (runs r16 and r18). The abstract's obstructions of M1 to M7 start 0.133 um
   above the south edge instead of 0.175 um, so keep the free strip along the
   south edge of either grade to 0.133 um;
 * the M7 supply straps, the M8 and M9 grid of `Power`_ and its bumps;
@@ -346,7 +347,7 @@ What is the same in both grades:
 What differs:
 
 =================================  ===========================  ===========================
-Item                               ``ogu`` (release 1.2)        ``ogu_fast`` (release 1.1)
+Item                               ``ogu`` (release 1.3)        ``ogu_fast`` (release 1.3)
 =================================  ===========================  ===========================
 ``core_clk`` at SS                 889 ps                       800 ps
 ``west_*`` input budget            489 ps                       480 ps
@@ -354,12 +355,12 @@ Item                               ``ogu`` (release 1.2)        ``ogu_fast`` (re
 scan ports of chains 0 to 6, func  444.5 ps                     400 ps
 abutted link (period less 3%)      862 ps                       776 ps
 Liberty models                     the grade's                  the grade's, same pins
-power at TT, one macro             31.7 mW (run r17)            35.3 mW (run r16)
+power at TT, one macro             31.7 mW (run r17)            35.3 mW (run r18)
 current at TT (0.70 V)             45.3 mA                      50.4 mA
 static IR drop, block / your grid  1.2% / 0.8% of the 2%        1.1% / 0.9% of the 2%
-drop measured, block / pair        1.05% / 0.77% (run r17)      0.80% / 0.857% (run r16)
+drop measured, block / pair        1.05% / 0.77% (run r17)      0.88% / 0.86% (run r18)
 SRAM power assumed for IR          2.5 and 1.2 mW               2.78 and 1.34 mW
-SLVT cells                         2.58%                        2.62%
+SLVT cells                         2.58% (run r17)              2.51% (run r18)
 =================================  ===========================  ===========================
 
 The chain input budget of ``ogu_fast`` is 40 ps above the 440 ps that its
@@ -367,7 +368,7 @@ neighbour leaves, because a link of two instances is timed from the latest
 clock arrival that a neighbour may have; :doc:`plan`, section Chain budget in
 the pair, derives it. Keep your skew between the ``core_clk`` pins of
 neighbours within the margin that the flat timing of ``ogu_fast_pair`` gives
-the link (+307.2 ps of setup at SS, +82.1 ps of hold at FF, run r16).
+the link (+303.7 ps of setup at SS, +70.5 ps of hold at FF, run r18).
 
 Your drivers at the ends of the row must change no earlier than the least
 input delays of ``ogu_fast_pair``, after the pair's ``core_clk`` pin: 200,
@@ -379,9 +380,9 @@ pair). A row of eight ``ogu_fast`` draws about 283 mW at TT.
 Open items
 ----------
 
-No target of ``ogu`` is open in release 1.2, and its package comes with no
-``signoff/pending`` list. ``ogu_fast`` is open on the RTL of release 1.2 (see
-`Speed grade ogu_fast`_). :doc:`release` lists the known weaknesses.
+No target of either grade is open in release 1.3, and neither package comes
+with a ``signoff/pending`` list. :doc:`release` lists the known weaknesses and
+what was not run.
 
 Hand-off package
 ----------------

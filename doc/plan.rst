@@ -565,8 +565,8 @@ pins are split in turn along the wider side of their box, into eight groups a
 level, down to leaves of at most 16 pins, and each group is driven by a buffer
 at its centre. On the placement of run r9 the tree reaches its last pin in
 555 ps at SS, 1.4 ns inside the bound. The shift mode leaves ``scan_en`` free,
-so that sign-off times the bound on the final layout: in run r17 its 7,176 paths reach their last pin 597.3 ps after
-the pin at SS on ``ogu`` (+1,402.7 ps of slack) and 581.4 ps on ``ogu_fast``.
+so that sign-off times the bound on the final layout: its 7,176 paths reach their last pin 597.3 ps after the pin
+at SS on ``ogu`` (+1,402.7 ps of slack, run r17) and 581.4 ps on ``ogu_fast`` (+1,418.6 ps, run r18).
 
 Speed grade ``ogu_fast``
 ------------------------
@@ -775,6 +775,11 @@ the same footprint and pins, RVT to LVT or LVT to SLVT, timed on the last
 round's extraction, since no wire changes. The ECO rounds' repair times the
 cells and nets it changes without parasitics, and in run r17 it met the last
 paths by pin swaps that the extraction of the rerouted nets read at -3.0 ps.
+Ahead of the swap, a stage (``flow/trim_hold.tcl``) takes one hold buffer out
+of each west chain input with less than 30 ps of setup at SS and more than
+30 ps of hold at FF: ``ogu_fast_pair`` times those inputs from the latest
+neighbour clock that it allows, about 28 ps harder than the macro's own
+budget, and in run r18 it missed by 20.4 ps on 27 of them.
 The clock tree and its gates are SLVT in both grades.
 
 The SRAM parts of a path do not get faster with the Vt of the cells around

@@ -6,7 +6,7 @@ Each row is one flow run on the full-size design at ``LANES`` = 4, read from
 report. Timing is setup at SS with scan flops, clock gates, 5% OCV and 3%
 uncertainty; r1 to r3 use ideal clocks and placement estimates, r4
 propagated clocks on placement estimates, and r5 and r6 the extracted layout
-as sign-off times it (r7 to r9, r11 and r12 too), and r10 the ECO's own extraction. r8 is rebuilt from a clean checkout, and r9 repeats it on another machine. r12 repeats r11's macro byte for byte and is the release candidate. r13 signs off r12's layout again with the drifting bench clocks of release 1.0.1. r14 is the first build of the speed grade ``ogu_fast`` at 800 ps, in the working checkout. r15 rebuilds its pair with least input delays for each corner, on r14's macro. r16 builds and signs off both grades from a clean clone and is release 1.1; its row gives ``ogu_fast``, and its ``ogu`` repeats r12's figures. r17 lays out both grades again from the mended RTL in a clean clone; its first row gives ``ogu`` (release 1.2) and its second ``ogu_fast``, which misses setup and is open. Hold is the worse of SS and FF, not timed before the
+as sign-off times it (r7 to r9, r11 and r12 too), and r10 the ECO's own extraction. r8 is rebuilt from a clean checkout, and r9 repeats it on another machine. r12 repeats r11's macro byte for byte and is the release candidate. r13 signs off r12's layout again with the drifting bench clocks of release 1.0.1. r14 is the first build of the speed grade ``ogu_fast`` at 800 ps, in the working checkout. r15 rebuilds its pair with least input delays for each corner, on r14's macro. r16 builds and signs off both grades from a clean clone and is release 1.1; its row gives ``ogu_fast``, and its ``ogu`` repeats r12's figures. r17 lays out both grades again from the mended RTL in a clean clone; its first row gives ``ogu`` (release 1.2) and its second ``ogu_fast``, which misses setup. r18 takes that layout of ``ogu_fast`` on from its fourth ECO round with a clock leaf buffer, a trim of hold buffers on the west chain inputs and a Vt swap, and signs off the grade and its pair (release 1.3). Hold is the worse of SS and FF, not timed before the
 clock tree. Overflow is from global routing. DRC counts the router's markers
 and sign-off's deck markers beyond the stock ones.
 
@@ -31,6 +31,7 @@ r15  ``f12a4df``   ``ogu_fast_pair``   +9.0       0         +1.5   0         0  
 r16  ``320b9dd``   GDS, sign-off PASS  +3.4       0         +0.7   0         0      57.4% of the core
 r17  ``98e448b``   GDS, sign-off PASS  +3.5       0         +4.8   0         0      n/a
 r17  ``cc47752``   GDS, ``ogu_fast``   -3.0       -8.4      +5.0   0         0      n/a
+r18  ``53f9ff4``   GDS, sign-off PASS  +4.0       0         +5.0   0         0      57.0% of the core
 ===  ============  ==================  =========  ========  =====  ========  =====  ====================
 
 Records:
@@ -53,4 +54,5 @@ Records:
    r15_pair_least_delays_by_corner
    r16_release_1_1
    r17_release_1_2
+   r18_release_1_3
    size

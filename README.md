@@ -8,35 +8,33 @@ scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Routed ogu macro (run r17; `ogu_fast` in runs/ogu_fast_routed.png, run r14)](runs/ogu_routed.png)
+![Routed ogu macro (run r17; `ogu_fast` in runs/ogu_fast_routed.png, run r18)](runs/ogu_routed.png)
 
 The macro comes in two speed grades of the same RTL, each routed to GDS with
 its hand-off package and an abutted pair that proves the package:
 
-- `ogu`, release 1.2, with `core_clk` at 889 ps (1.125 GHz);
+- `ogu`, with `core_clk` at 889 ps (1.125 GHz);
 - `ogu_fast`, with `core_clk` at 800 ps (1.25 GHz), a drop-in for the same
   slot: the same outline, pins on the same tracks, pin-order file and M7
-  supply straps. Its layout of the current RTL is open (see below), and its
-  last signed-off package, release 1.1, predates the RTL mend.
+  supply straps.
 
-Release 1.2 rests on run r17 (`runs/r17_release_1_2.rst`), which laid both
-grades out again from a clean clone with an empty HOME, with the evidence
-count cleared on the edge at which send ends and the `scan_en` bound timed in
-shift mode. The steps of `make signoff` for `ogu`, run as soon as the
-grade was built, gave `SIGNOFF PASS` for `ogu` (28 checks) and `ogu_pair`
-(27 checks), and every check of the project's own passes on `ogu`
-(`scripts/signoff_all.sh`).
-
-`ogu_fast` is open. Its last ECO rounds of r17 end at -3.0 ps of setup at SS on
-the flow's extraction, on the egress entry registers and their clock-gate
-enables, because the ECO's repair, which times the routed block on wire load
-models, meets them by swapping the pins of two cells, and the extraction of
-the rerouted nets reads worse. Its sign-off in r17 ran without `--record` and
-was stopped unfinished at the session's end: slack fails with -3.0 ps on six
-endpoints at SS, and crossings, lvs (the four opens of an earlier round
-fixed), grid and equivalence pass. Nothing is listed in
-`signoff/pending`, because the locked list allows no row for it. Every figure
-below names the run that measured it.
+Release 1.3 holds both grades on the current RTL. `ogu` and `ogu_pair` rest
+on run r17 (`runs/r17_release_1_2.rst`), which laid both grades out from a
+clean clone with an empty HOME, with the evidence count cleared on the edge
+at which send ends and the `scan_en` bound timed in shift mode: `SIGNOFF
+PASS` for `ogu` (28 checks) and `ogu_pair` (27 checks), and every check of
+the project's own passes on `ogu`. `ogu_fast` and `ogu_fast_pair` rest on
+run r18 (`runs/r18_release_1_3.rst`), which took r17's layout of the grade on
+from its fourth ECO round with three new stages, `leaf` (a buffer for three
+clock pins over the slew limit), `trim` (one hold buffer out of each of 40
+west chain inputs that the pair timed short of setup) and `vt` (one cell
+swapped to SLVT for the last 3.0 ps of setup at SS), at commit `53f9ff4`: `SIGNOFF PASS` for
+`ogu_fast` (28 checks) and `ogu_fast_pair` (27 checks), and every
+check of the project's own passes on `ogu_fast`. Each level's sign-off ran
+with the commands of `scripts/signoff_all.sh` for its grade, not as one
+`make signoff`; a clean rebuild of both grades at one commit has not been
+run (`doc/release.rst`, Open items). Nothing is listed in
+`signoff/pending`. Every figure below names the run that measured it.
 
 RTL freeze: both grades harden the RTL of commit `3f1c881` with `LANES` = 4
 and a die of 243.0 x 121.5 um, which a starting utilisation of 54% gives. Its
@@ -49,32 +47,32 @@ SS and FF carries a 10% derate, and the SRAM part of the power that the IR
 analysis spreads over the grid is a fixed figure, so every timing figure on an
 SRAM path and every IR figure below is an estimate.
 
-| Target | Limit, `ogu` / `ogu_fast` | `ogu` (release 1.2), run r17 | `ogu_fast`, run r17 (open) | Check |
+| Target | Limit, `ogu` / `ogu_fast` | `ogu`, run r17 | `ogu_fast`, run r18 | Check |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 / 800 ps | worst setup slack +3.5 ps | worst setup slack -3.0 ps on 6 endpoints, a miss | sign-off |
-| Hold at SS and FF | no negative slack | +27.0 ps at SS, +5.1 ps at FF in the functional mode, +4.8 ps at FF in shift | +23.6 ps at SS, +5.0 ps at FF in shift; the functional FF corner was not reported before the stop | sign-off |
+| Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 / 800 ps | worst setup slack +3.5 ps | worst setup slack +4.0 ps | sign-off |
+| Hold at SS and FF | no negative slack | +27.0 ps at SS, +5.1 ps at FF in the functional mode, +4.8 ps at FF in shift | +23.6 ps at SS, +5.0 ps at FF in the functional mode, +5.0 ps at FF in shift | sign-off |
 | Control clock | 1,778 ps | met | met | sign-off |
-| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | 2,073 cycles at 0.800 ns (bench on the RTL) | sign-off bench (test=workload) |
-| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | not measured in r17 | sign-off |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | not measured in r17 | sign-off |
-| Bench clocks | the control clock at its own period, asynchronous to the core clock | every test at fourteen clock settings: 489 and 321 runs pass | not run on r17's RTL for this grade (same testbench and RTL) | `make bench-clocks` |
-| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start | 243.0 x 121.5 um | `make check-layout` |
-| Pins | chain west and east on matched tracks, rest north, south empty; `ogu_fast` equal to release 1.0's | 137 matched pairs, south empty, VDD and VSS on M7 | not checked in r17 | `make check-layout` |
+| Tile throughput at 4 lanes | 2,400 cycles | 2,073 cycles | 2,073 cycles at 0.800 ns | sign-off bench (test=workload) |
+| Bench coverage | 90% of lines and branches | 99.7% of lines, 99.8% of branches | 99.7% of lines, 99.8% of branches | sign-off |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 | sign-off |
+| Bench clocks | the control clock at its own period, asynchronous to the core clock | every test at fourteen clock settings: 489 and 321 runs pass | every test at fourteen clock settings: 489 and 321 runs pass | `make bench-clocks` |
+| Outline | W = 2 H, 54% start | 243.0 x 121.5 um, 53.9% at start | 243.0 x 121.5 um, 53.9% at start | `make check-layout` |
+| Pins | chain west and east on matched tracks, rest north, south empty; `ogu_fast` equal to release 1.0's | 137 matched pairs, south empty, VDD and VSS on M7 | equal to release 1.0's: 413 abstract pins and 466 lines of pin order, south empty, VDD and VSS on M7 | `make check-layout` |
 | Signal layers | M1 to M7 | M2 to M7 used | M2 to M7 used | sign-off |
-| SLVT share | at most 35% | 2.58% of 44,976 cells | not checked in r17 | `make check-layout` |
-| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | no overflow, 0 router markers | sign-off |
-| Clock insertion, every corner | 350 ps | 211.2 to 281.9 ps at SS | not measured in r17 | `make clock-figures` |
-| Clock skew, every corner | 80 ps | 70.7 ps at SS, 69.7 at TT, 70.9 at FF | not measured in r17 | `make clock-figures` |
-| West and east port registers | within 25 ps | 22.4 ps at SS, 17.1 at TT, 17.2 at FF | not measured in r17 | `make clock-figures` |
-| Clock-pin slew at TT | 60 ps | 38.2 ps | not measured in r17 | sign-off |
-| Static IR drop in the block | 1.2% / 1.1% | 0.78% on VDD and 1.05% on VSS at 31.7 mW (estimate) | not measured in r17 | sign-off |
-| Timing models against the layout, two drives | within 10 ps | worst 1.11 ps at SS, 0.68 at TT, 0.57 at FF | not measured in r17 | `make liberty-vs-extracted` |
-| Abutted pair on the models | setup and hold at SS and FF | setup +13.1 ps at SS, hold +11.1 ps at SS, +16.1 at TT and +12.5 at FF | not signed off in r17 | pair sign-off |
-| Abutted pair, flat | setup and hold at SS, hold at FF | setup +3.59 ps and hold +10.27 ps at SS, hold +5.08 ps at FF; the link +340.8 ps of setup, +175.7 ps of hold at SS and +75.0 ps at FF | not run in r17 | `make pair-flat-timing` |
-| Pair IR drop, bumps to M7 | 0.8% / 0.9% | 0.77% on VDD and 0.53% on VSS at 63.7 mW (estimate) | not signed off in r17 | pair sign-off |
-| Scan flush | every chain | 8 chains, 7,087 flops pass | not run in r17 | `make scan-flush` |
-| Four-state reset | no control output unknown | pass | not run in r17 | `make reset-four-state` |
-| `scan_en` | within its 2,000 ps bound | 7,176 paths, the latest 597.3 ps after the pin at SS, +1,402.7 ps of slack | the latest 581.4 ps at SS, +1,418.6 ps of slack | sign-off (shift mode) |
+| SLVT share | at most 35% | 2.58% of 44,976 cells | 2.51% of 46,172 cells | `make check-layout` |
+| Routing | no overflow, no DRC | no overflow, 0 router and 0 DRC markers | no overflow, 0 router and 0 DRC markers | sign-off |
+| Clock insertion, every corner | 350 ps | 211.2 to 281.9 ps at SS | 219.4 to 289.6 ps at SS | `make clock-figures` |
+| Clock skew, every corner | 80 ps | 70.7 ps at SS, 69.7 at TT, 70.9 at FF | 70.2 ps at SS, 65.2 at TT, 65.3 at FF | `make clock-figures` |
+| West and east port registers | within 25 ps | 22.4 ps at SS, 17.1 at TT, 17.2 at FF | 18.2 ps at SS, 13.8 at TT, 14.4 at FF | `make clock-figures` |
+| Clock-pin slew at TT | 60 ps | 38.2 ps | 36.0 ps | sign-off |
+| Static IR drop in the block | 1.2% / 1.1% | 0.78% on VDD and 1.05% on VSS at 31.7 mW (estimate) | 0.88% on VDD and 0.83% on VSS at 35.3 mW (estimate) | sign-off |
+| Timing models against the layout, two drives | within 10 ps | worst 1.11 ps at SS, 0.68 at TT, 0.57 at FF | worst 2.79 ps at SS, 1.74 at TT, 1.26 at FF | `make liberty-vs-extracted` |
+| Abutted pair on the models | setup and hold at SS and FF | setup +13.1 ps at SS, hold +11.1 ps at SS, +16.1 at TT and +12.5 at FF | setup +2.3 ps at SS, hold +8.4 ps at SS, +3.6 at TT and +0.7 at FF | pair sign-off |
+| Abutted pair, flat | setup and hold at SS, hold at FF | setup +3.59 ps and hold +10.27 ps at SS, hold +5.08 ps at FF; the link +340.8 ps of setup, +175.7 ps of hold at SS and +75.0 ps at FF | setup +1.93 ps and hold +7.89 ps at SS, hold +0.39 ps at FF; the link +303.7 ps of setup, +165.3 ps of hold at SS and +70.5 ps at FF | `make pair-flat-timing` |
+| Pair IR drop, bumps to M7 | 0.8% / 0.9% | 0.77% on VDD and 0.53% on VSS at 63.7 mW (estimate) | 0.86% on VDD and 0.59% on VSS at 70.8 mW (estimate) | pair sign-off |
+| Scan flush | every chain | 8 chains, 7,087 flops pass | 8 chains, 7,087 flops pass | `make scan-flush` |
+| Four-state reset | no control output unknown | pass | pass | `make reset-four-state` |
+| `scan_en` | within its 2,000 ps bound | 7,176 paths, the latest 597.3 ps after the pin at SS, +1,402.7 ps of slack | 7,176 paths, the latest 581.4 ps after the pin at SS, +1,418.6 ps of slack | sign-off (shift mode) |
 
 Known weaknesses, the two surviving mutants among them, are listed in
 `doc/verification.rst` and `doc/release.rst`. `make GRADE=ogu_fast ...`
@@ -83,8 +81,9 @@ package in `build/handoff/ogu_fast` and its pair `ogu_fast_pair` in
 `build/ogu_fast_pair`; `doc/plan.rst` (section Speed grade `ogu_fast`) gives
 its budgets, and `doc/integration.rst` what differs between the grades.
 
-CI, with the early sign-off of all four levels, passed in 2,349 s on a clean
-clone of commit `5fbe638`, at the lowest priority beside run r17.
+CI, with the early sign-off of all four levels, passed in 2,405 s on commit
+`dbbc208`; the later commits add flow stages that CI does not run, and
+documents.
 
 ## Hand-off package
 
@@ -141,7 +140,7 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | Target | Result |
 |---|---|
 | `make synth` | `build/ogu/synth.v` and `build/ogu/synth_stat.txt` |
-| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, and `eco4` and `vt` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, and `eco4`, `leaf`, `trim` and `vt` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
 | `make finish`, `make gds` | `build/ogu/final.odb`, `final.def`, `final.v` and `final.gds` |
 | `make views` | abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC and pin-order file in `build/ogu/views/` |
 | `make handoff` | the hand-off package in `build/handoff/ogu/`: GDS, the views above, one SDC a mode and a manifest (`RUN=name` records the run) |
