@@ -9,8 +9,8 @@ Release 1.3 holds both grades, and both pairs, on the RTL of release 1.2
 ``ogu_pair`` are release 1.2's, from run r17, unchanged: no later commit
 changes an input of their stages. ``ogu_fast`` and ``ogu_fast_pair`` come from
 run r18 (``runs/r18_release_1_3.rst``), which took r17's layout of the grade
-on from its fourth ECO round at commit ``53f9ff4``. The release is the
-commit that adds run r18's sign-off figures to ``runs/signoff.csv``; the run record names it.
+on from its fourth ECO round at commit ``53f9ff4``. The release is commit
+``e07651c``, which adds run r18's sign-off figures to ``runs/signoff.csv``.
 
 What changed, for ``ogu_fast`` only:
 

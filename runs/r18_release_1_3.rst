@@ -166,6 +166,12 @@ The pair's flat timing (``make pair-flat-timing``): setup +1.93 ps and hold +7.8
 The grade's figures and the project checks are in the README and in
 ``doc/release.rst`` (Release 1.3).
 
+Release
+-------
+
+Commit ``e07651c`` adds the figures of ``ogu_fast`` and ``ogu_fast_pair`` that
+``--record`` wrote in the clone to ``runs/signoff.csv``, and is release 1.3.
+
 What was not run
 ----------------
 
