@@ -244,16 +244,11 @@ ci-early-pair: build/ogu_pair_early/synth.v
 
 # Sign-off of both grades and their pairs
 # The grades build side by side at their own pinned thread counts, 8 and 7 of the 15 cores, each up to its pair.
-# Then the sign-off command and the project's own checks run on all four levels, each with its own output folder,
-# the two grades side by side: each grade's sign-off runs take half of SIGNOFF_ALL_CORES, and its checks two more.
-SIGNOFF_ALL_CORES ?= 10
+# Each grade is then signed off as soon as it is built: the sign-off command and the project's own checks run on
+# its two levels, each with its own output folder. Each grade's sign-off runs take half of SIGNOFF_ALL_CORES, and
+# its checks two more.
+SIGNOFF_ALL_CORES ?= 12
 signoff: sram-views
-	@status=0; \
-	$(GRADE_ENV) $(MAKE) GRADE=ogu gds views pair-gds & ogu=$$!; \
-	$(GRADE_ENV) $(MAKE) GRADE=ogu_fast gds views pair-gds & fast=$$!; \
-	wait $$ogu || status=1; \
-	wait $$fast || status=1; \
-	exit $$status
 	$(GRADE_ENV) SIGNOFF_CORES=$(SIGNOFF_ALL_CORES) scripts/signoff_all.sh
 
 # SRAM views for sign-off, without internal power

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Sign-off of both grades and their pairs
+# Build and sign-off of both grades and their pairs
 
 set -u -o pipefail
 
@@ -45,13 +45,15 @@ checks() {
     return $failed
 }
 
-# Sign off one grade with its checks beside: its macro, then its pair, which reads the macro's report, then the
-# pair's flat timing. The flat timing waits for the checks too: started beside them, it found the pair's netlist
-# and extraction missing.
+# Build one grade up to its pair, then sign it off with its checks beside: its macro, then its pair, which reads
+# the macro's report, then the pair's flat timing. The flat timing waits for the checks too: started beside them,
+# it found the pair's netlist and extraction missing. Each grade signs off as soon as it is built, while the other
+# grade may still be building.
 grade() {
-    local macro=$1 pair=$2 prefix=$3 log=$4
-    shift 4
+    local grade_name=$1 macro=$2 pair=$3 prefix=$4 log=$5
+    shift 5
     local failed=0
+    step ${prefix}build make GRADE=$grade_name gds views pair-gds || return 1
     checks "$prefix" "$@" > $log 2>&1 &
     local checks_pid=$!
     step $macro signoff run signoff/$macro.toml --out $out/$macro -j $grade_cores ${SIGNOFF_ARGS:-} || failed=1
@@ -62,9 +64,10 @@ grade() {
 }
 
 # Both grades side by side
-grade ogu ogu_pair "" $out/checks.log > $out/grade_ogu.log 2>&1 &
+grade ogu ogu ogu_pair "" $out/checks.log > $out/grade_ogu.log 2>&1 &
 ogu_pid=$!
-grade ogu_fast ogu_fast_pair ogu_fast_checks/ $out/ogu_fast_checks/checks.log GRADE=ogu_fast > $out/grade_ogu_fast.log 2>&1 &
+grade ogu_fast ogu_fast ogu_fast_pair ogu_fast_checks/ $out/ogu_fast_checks/checks.log GRADE=ogu_fast \
+    > $out/grade_ogu_fast.log 2>&1 &
 fast_pid=$!
 
 failed=0
