@@ -18,22 +18,18 @@ its hand-off package and an abutted pair that proves the package:
   slot: the same outline, pins on the same tracks, pin-order file and M7
   supply straps.
 
-Release 1.3 holds both grades on the current RTL. `ogu` and `ogu_pair` rest
-on run r17 (`runs/r17_release_1_2.rst`), which laid both grades out from a
-clean clone with an empty HOME, with the evidence count cleared on the edge
-at which send ends and the `scan_en` bound timed in shift mode: `SIGNOFF
-PASS` for `ogu` (28 checks) and `ogu_pair` (27 checks), and every check of
-the project's own passes on `ogu`. `ogu_fast` and `ogu_fast_pair` rest on
-run r18 (`runs/r18_release_1_3.rst`), which took r17's layout of the grade on
-from its fourth ECO round with three new stages, `leaf` (a buffer for three
-clock pins over the slew limit), `trim` (one hold buffer out of each of 40
-west chain inputs that the pair timed short of setup) and `vt` (one cell
-swapped to SLVT for the last 3.0 ps of setup at SS), at commit `53f9ff4`: `SIGNOFF PASS` for
-`ogu_fast` (28 checks) and `ogu_fast_pair` (27 checks), and every
-check of the project's own passes on `ogu_fast`. Each level's sign-off ran
-with the commands of `scripts/signoff_all.sh` for its grade, not as one
-`make signoff`; a clean rebuild of both grades at one commit has not been
-run (`doc/release.rst`, Open items). Nothing is listed in
+Release 1.3 holds both grades on the current RTL. It is not signed off as
+the requirements define it: no single `make signoff` from a clean checkout has
+yet given `SIGNOFF PASS` at all four levels at one commit, and `signoff run
+--release` has not passed on release 1.3. The figures below come from two
+runs. `ogu` and `ogu_pair` were laid out from a clean clone in run r17
+(`runs/r17_release_1_2.rst`) at commit `98e448b`, where each level gave
+`SIGNOFF PASS` (28 and 27 checks). `ogu_fast` and `ogu_fast_pair` were signed
+off in run r18 (`runs/r18_release_1_3.rst`) at commit `53f9ff4`, on r17's
+layout of the grade taken on from its fourth ECO round with the `leaf`,
+`trim` and `vt` stages (28 and 27 checks). In both runs each level's
+sign-off ran with the commands of `scripts/signoff_all.sh` for its grade, and
+every check of the project's own passed. Nothing is listed in
 `signoff/pending`. Every figure below names the run that measured it.
 
 RTL freeze: both grades harden the RTL of commit `3f1c881` with `LANES` = 4
