@@ -98,21 +98,26 @@ $(HASH)/eco3: $(BUILD)/10_eco2.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow
 $(HASH)/eco4: $(BUILD)/10_eco3.odb flow/eco.tcl flow/eco.sh $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/leaf: $(BUILD)/10_eco4.odb flow/leaf_split.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
+# The stages after the ECO rounds
+# ogu takes three ECO rounds, and ogu_fast four, since in r17 its third round's rerouted nets left -9.0 ps of setup
+# at SS. In r18 three clock pins of ogu_fast's fourth round were over sign-off's slew limit, and that round's
+# rerouted nets left -3.0 ps of setup at SS: a leaf buffer follows the last round, then, for ogu_fast only, a trim
+# of hold buffers on the west chain inputs, since ogu_fast_pair missed setup there, and a Vt swap on the last
+# extraction. The leaf stage and the Vt swap write their input unchanged where nothing misses.
+FAST := $(filter ogu_fast,$(GRADE))
+LEAF_FROM := $(if $(FAST),eco4,eco3)
+VT_FROM := $(if $(FAST),trim,leaf)
+
+$(HASH)/leaf: $(BUILD)/10_$(LEAF_FROM).odb flow/leaf_split.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
 $(HASH)/trim: $(BUILD)/10_leaf.odb flow/trim_hold.tcl $(CLOCK_ADJUST) flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-$(HASH)/vt: $(BUILD)/10_trim.odb flow/vt_swap.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
+$(HASH)/vt: $(BUILD)/10_$(VT_FROM).odb flow/vt_swap.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
 
-# The last ECO stage of each grade
-# ogu_fast takes a fourth round, since in r17 its third round's rerouted nets left -9.0 ps of setup at SS. In r18
-# three clock pins of its fourth round were over sign-off's slew limit, and that round's rerouted nets left
-# -3.0 ps of setup at SS: a leaf buffer follows, then a trim of hold buffers on the west chain inputs, since
-# ogu_fast_pair missed setup there, and a Vt swap on the trim's extraction.
-LAST_ECO := $(if $(filter ogu_fast,$(GRADE)),10_vt,10_eco3)
+LAST_ECO := 10_vt
 
 $(HASH)/finish: $(BUILD)/$(LAST_ECO).odb flow/finish.tcl flow/corners.tcl $(COMMON) $(SDC) FORCE
 	$(stamp)
@@ -177,17 +182,17 @@ $(BUILD)/10_eco3.odb: $(HASH)/eco3
 $(BUILD)/10_eco4.odb: $(HASH)/eco4
 	$(call run_stage,ECO_NAME=eco4 ECO_INPUT=10_eco3 ECO_SPEF=eco3 ECO_OUTPUT=10_eco4 ECO_LAST=1 OPENROAD=$(OPENROAD) flow/eco.sh,10_eco4)
 
-# Split the slow sinks off clock leaves of the fourth round, and route them
+# Split the slow sinks off clock leaves of the last round, and route them
 $(BUILD)/10_leaf.odb: $(HASH)/leaf
-	$(call run_stage,LEAF_INPUT=10_eco4 LEAF_SPEF=eco4 LEAF_OUTPUT=10_leaf $(OPENROAD) -no_init -exit flow/leaf_split.tcl,10_leaf)
+	$(call run_stage,LEAF_INPUT=10_$(LEAF_FROM) LEAF_SPEF=$(LEAF_FROM) LEAF_OUTPUT=10_leaf $(OPENROAD) -no_init -exit flow/leaf_split.tcl,10_leaf)
 
 # Take a hold buffer out of each west chain input that the pair times short of setup
 $(BUILD)/10_trim.odb: $(HASH)/trim
 	$(call run_stage,TRIM_INPUT=10_leaf TRIM_SPEF=leaf TRIM_OUTPUT=10_trim $(OPENROAD) -no_init -exit flow/trim_hold.tcl,10_trim)
 
-# Swap cells on the paths short of margin to a faster flavour, timed on the trim's extraction
+# Swap cells on the paths short of margin to a faster flavour, timed on the last extraction
 $(BUILD)/10_vt.odb: $(HASH)/vt
-	$(call run_stage,VT_INPUT=10_trim VT_SPEF=trim VT_OUTPUT=10_vt $(OPENROAD) -no_init -exit flow/vt_swap.tcl,10_vt)
+	$(call run_stage,VT_INPUT=10_$(VT_FROM) VT_SPEF=$(VT_FROM) VT_OUTPUT=10_vt $(OPENROAD) -no_init -exit flow/vt_swap.tcl,10_vt)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(HASH)/finish
 	$(call run_stage,FINISH_INPUT=$(LAST_ECO) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/finish.tcl,11_finish)
