@@ -13,8 +13,11 @@ Release 1.3 holds both grades on the RTL of commit ``3f1c881``. Run r17 laid
 out both grades from a clean checkout, and ``ogu`` and its pair passed every
 check of sign-off and of the project's own. Run r18 took r17's layout of
 ``ogu_fast`` on from its last ECO round at commit ``53f9ff4``, and the grade
-and its pair passed every check (see `Speed grade ogu_fast`_). The README
-gives each verdict and figure, and :doc:`release` names the releases.
+and its pair passed every check (see `Speed grade ogu_fast`_). Release 1.3
+is not signed off as the requirements define it, since no single ``make
+signoff`` from a clean checkout has yet passed at all four levels at one
+commit. The README gives each verdict and figure, and :doc:`release` names the
+releases.
 
 The row
 -------

@@ -12,6 +12,11 @@ run r18 (``runs/r18_release_1_3.rst``), which took r17's layout of the grade
 on from its fourth ECO round at commit ``53f9ff4``. The release is commit
 ``e07651c``, which adds run r18's sign-off figures to ``runs/signoff.csv``.
 
+Release 1.3 is not signed off as the requirements define it: no single ``make
+signoff`` from a clean checkout has given ``SIGNOFF PASS`` at all four levels
+at one commit, and ``signoff run --release`` has not passed on it. The
+verdicts below are those of two runs, each level signed off on its own.
+
 What changed, for ``ogu_fast`` only:
 
 - A stage ``leaf`` (``flow/leaf_split.tcl``) gives the clock pins of a leaf
