@@ -769,13 +769,14 @@ close. Synthesis maps the logic for 800 ps from LVT and RVT cells, with LVT
 flops. Each repair stage (placement, clock tree, global route) first repairs
 setup with LVT and RVT only, and then once more with SLVT allowed, which swaps
 only the cells of the paths still failing. The ECO rounds on the routed block
-use no SLVT. For ``ogu_fast`` a last stage (``flow/vt_swap.tcl``) then swaps
+use no SLVT. In both grades a last stage (``flow/vt_swap.tcl``) then swaps
 cells on the paths still short of 3 ps at SS to the next faster flavour with
 the same footprint and pins, RVT to LVT or LVT to SLVT, timed on the last
 round's extraction, since no wire changes. The ECO rounds' repair times the
 cells and nets it changes without parasitics, and in run r17 it met the last
 paths by pin swaps that the extraction of the rerouted nets read at -3.0 ps.
-Ahead of the swap, a stage (``flow/trim_hold.tcl``) takes one hold buffer out
+The swap writes its input unchanged where no path is short of the margin. For
+``ogu_fast`` only, ahead of the swap, a stage (``flow/trim_hold.tcl``) takes one hold buffer out
 of each west chain input with less than 30 ps of setup at SS and more than
 30 ps of hold at FF: ``ogu_fast_pair`` times those inputs from the latest
 neighbour clock that it allows, about 28 ps harder than the macro's own

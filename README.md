@@ -136,7 +136,7 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | Target | Result |
 |---|---|
 | `make synth` | `build/ogu/synth.v` and `build/ogu/synth_stat.txt` |
-| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, and `eco4`, `leaf`, `trim` and `vt` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
+| `make floorplan`, `pdn`, `place`, `repair`, `detail`, `scan`, `cts`, `clock`, `groute`, `route`, `eco`, `eco2`, `eco3`, `leaf`, `vt`, and `eco4` and `trim` for `ogu_fast` | one checkpoint each, `build/ogu/<n>_<stage>.odb` |
 | `make finish`, `make gds` | `build/ogu/final.odb`, `final.def`, `final.v` and `final.gds` |
 | `make views` | abstract LEF, late and early Liberty at SS, TT and FF, netlist, SPEF, SDC and pin-order file in `build/ogu/views/` |
 | `make handoff` | the hand-off package in `build/handoff/ogu/`: GDS, the views above, one SDC a mode and a manifest (`RUN=name` records the run) |
@@ -145,7 +145,7 @@ you add `GRADE=ogu_fast`, which builds and checks the 800 ps grade in
 | `make bench-clocks` | every test of both testbenches at fourteen clock settings, in `build/checks/bench_clocks/` |
 | `make throughput` | tile cycles of random and lattice tiles at two, three and four lanes, in `build/throughput/summary.txt`; a measurement, not a check |
 | `make pair-gds` | the `ogu_pair` level in `build/ogu_pair/` |
-| `make signoff` | both grades and their pairs built side by side, `signoff run` on each of the four levels, every project check of both grades, and `build/signoff/summary.txt` |
+| `make signoff` | both grades and their pairs built side by side from synthesis to GDS, each grade signed off as soon as it is built: `signoff run` on its two levels and every project check of the grade, with `build/signoff/summary.txt` (`SIGNOFF_ARGS=--release` applies the release bars) |
 | `make check` | the floorplan and scan check on the placed database |
 | `make cases` | regenerates `tests/cases/` from the reference model |
 | `make prior-table` | regenerates `rtl/ogu_prior_rom.sv` |
