@@ -151,9 +151,9 @@ in :doc:`verification`.
      - medium
      - Sign-off counts each ``ogu`` with the power of the macro's own
        sign-off run, so the drop carries the current of both macros.
-       The pair's 63.7 mW in run r17 is two macros at 31.7 mW
+       The pair's 63.7 mW in run r19 is two macros at 31.7 mW
        and 0.3 mW of its own.
-     - signoff power and ir checks on ``ogu_pair``, run r17
+     - signoff power and ir checks on ``ogu_pair``, run r19
    * - C1
      - The east output budget of 373 ps seems to hold the clock insertion of
        the east register. At SS, 274.6 ps x 1.05 leaves 85 ps for
@@ -237,10 +237,9 @@ in :doc:`verification`.
        ahead of the edge that uses it, so its hold is out by a written
        exception. The shift mode leaves ``scan_en`` free, so sign-off times
        its 2,000 ps bound on the final layout: its 7,176 paths end at
-       most 597.3 ps after the pin at SS on ``ogu`` (+1,402.7 ps of slack,
-       run r17) and 581.4 ps on ``ogu_fast`` (+1,418.6 ps, run r18).
-     - sign-off slack of the ``scan_en`` paths in shift mode, runs r17
-       (``ogu``) and r18 (``ogu_fast``)
+       most 597.3 ps after the pin at SS on ``ogu`` (+1,402.7 ps of slack)
+       and 581.4 ps on ``ogu_fast`` (+1,418.6 ps), run r19.
+     - sign-off slack of the ``scan_en`` paths in shift mode, run r19
    * - C10
      - The ``ctrl_clk`` tree is not planned.
      - low

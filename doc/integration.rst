@@ -9,21 +9,18 @@ own AXI4-Lite slave on ``ctrl_clk``. The ports and registers are specified in
 :doc:`interface`, the budgets are derived in :doc:`plan`, and the pair is
 described in :doc:`pair`. Every measured figure names the run that made it.
 
-Release 1.3 holds both grades on the RTL of commit ``3f1c881``. Run r17 laid
-out both grades from a clean checkout, and ``ogu`` and its pair passed every
-check of sign-off and of the project's own. Run r18 took r17's layout of
-``ogu_fast`` on from its last ECO round at commit ``53f9ff4``, and the grade
-and its pair passed every check (see `Speed grade ogu_fast`_). Release 1.3
-is not signed off as the requirements define it, since no single ``make
-signoff`` from a clean checkout has yet passed at all four levels at one
-commit. The README gives each verdict and figure, and :doc:`release` names the
-releases.
+Release 1.3 holds both grades on the RTL of commit ``3f1c881``. Run r19, one
+``make signoff SIGNOFF_ARGS=--release`` from a clean clone of commit
+``9d71cbf``, built both grades and both pairs from synthesis to GDS, and all
+four levels passed every check of sign-off under the release bars, and every
+check of the project's own (see `Speed grade ogu_fast`_ for the grade). The
+README gives each verdict and figure, and :doc:`release` names the releases.
 
 The row
 -------
 
 Place the instances in R0, side by side with no gap. One instance is
-243.0 x 121.5 um (run r17), which makes the row 1,944.0 um wide. Every east chain
+243.0 x 121.5 um (run r19), which makes the row 1,944.0 um wide. Every east chain
 output lies on the same track and layer as the west chain input of the same
 bit, so each link of the chain is made by abutment alone, with no wire or cell
 between the instances. Drive the west chain inputs of the westernmost instance
@@ -91,7 +88,7 @@ left for the clock arrival difference at the two chain registers      116
 ====================================================================  ========
 
 The arrival difference is your skew between the two ``core_clk`` pins plus the
-spread of the chain port registers inside the macro. With the spread of run r17
+spread of the chain port registers inside the macro. With the spread of run r19
 at SS (22.4 ps, see `Clocks`_), keep your skew between the ``core_clk`` pins of
 neighbours within 93 ps at SS. The flat timing of the pair in run r12, on
 both netlists and their extractions, gives the link +379.9 ps of setup and
@@ -124,7 +121,7 @@ every scan port                          shift        5,000        both
 =======================================  ===========  ===========  ==============
 
 Balance your tree against the insertion below, from ``make clock-figures`` on
-the extracted layout of run r17.
+the extracted layout of run r19.
 
 ======  ==================  =========  ============================  ==================
 Corner  ``core_clk`` (ps)   Skew (ps)  Chain port registers (ps)     ``ctrl_clk`` (ps)
@@ -199,7 +196,7 @@ input setup, input hold, output late and output early arrival port by port
 against a limit of 10 ps. It does so twice, once with the functional drivers
 and loads and an ideal clock edge, and once with a fast drive (inputs without
 wire load and a 12 ps edge at both clock pins, close to what the pair gives).
-In run r17 the worst difference was 1.11 ps at SS, 0.68 ps at TT and 0.57 ps
+In run r19 the worst difference was 1.11 ps at SS, 0.68 ps at TT and 0.57 ps
 at FF, all of them at the fast drive.
 
 Resets and registers
@@ -237,7 +234,7 @@ Chain   Clock         Flops (run r4)
 7       ``ctrl_clk``  380
 ======  ============  ====================
 
-Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and run r17 flushed all
+Chain ``k`` runs from ``scan_in[k]`` to ``scan_out[k]``, and run r19 flushed all
 8 chains of the final netlist, 7,087 flops in all. Every stage inverts the bit
 it passes on, because the ASAP7 scan flop has only an inverted output.
 ``scan_en`` at 1 shifts every chain and opens every clock gate. ``test_mode``
@@ -254,7 +251,7 @@ You can thread chain ``k`` through the row, as the pair does from its western
 instance to its eastern one, or bring out the chains of each instance
 separately. Some scan inputs ask a large hold at SS, because their chains
 start on a flop late in the clock tree, and the models' hold arcs include the
-macro's OCV. In run r17 the stock hold repair of the pair, to a margin of
+macro's OCV. In run r19 the stock hold repair of the pair, to a margin of
 20 ps on its global routes, met hold at every macro input with 155 buffers, and
 the padding step behind it added none, with ``scan_in`` changing no earlier
 than 170 ps after the clock
@@ -291,7 +288,7 @@ The static IR-drop limit of 2% per rail is shared between the levels, because
 their drops add:
 
 ==============================================  =======  ===============================
-Level                                           Limit    Run r17
+Level                                           Limit    Run r19
 ==============================================  =======  ===============================
 ``ogu``, M1 to M7                               1.2%     ``VDD`` 0.781%, ``VSS`` 1.055%
 your grid from the bumps to the M7 straps,      0.8%     ``VDD`` 0.77%, ``VSS`` 0.53%
@@ -300,7 +297,7 @@ measured on ``ogu_pair``
 
 The drops rest on the power that sign-off analysed at the typical corner with
 the activity of the testbench on the final netlist, 31.7 mW for one ``ogu``
-and 63.7 mW for the pair (run r17). A row of eight therefore draws about
+and 63.7 mW for the pair (run r19). A row of eight therefore draws about
 254 mW. The SRAM part of that power is not analysed but fixed, at 2.5 mW for
 each of the six ``fakeram_256x128`` and 1.2 mW for each of the four
 ``fakeregfile_128x64``, 19.8 mW for each instance. Sign-off reads copies of
@@ -328,17 +325,17 @@ The speed grade ``ogu_fast`` is the same RTL hardened for a ``core_clk`` of
 800 ps (1.25 GHz) at SS. It is a drop-in for the slot of ``ogu``: a row may
 hold either grade, and a chip takes one or the other without a floorplan
 change. Its package ``build/handoff/ogu_fast`` has the same file names as
-``build/handoff/ogu``. Release 1.3's package of the grade is run r18's, whose
-manifest names run r18 and commit ``53f9ff4``; release 1.1's package (run
-r16) holds the RTL before the evidence-count mend. The grade's figures below
-are run r18's unless another run is named.
+``build/handoff/ogu``. Release 1.3's packages of both grades are run r19's,
+whose manifests name commit ``9d71cbf``; release 1.1's package (run r16)
+holds the RTL before the evidence-count mend. The grade's figures below are
+run r19's unless another run is named.
 
 What is the same in both grades:
 
 * the outline (243.0 x 121.5 um) and the abstract's pins: the layout check
   of the grade compares the outline and every pin of its LEF, with its layer
   and shapes, and its pin-order file with release 1.0's package, and both are
-  equal (runs r16 and r18). The abstract's obstructions of M1 to M7 start 0.133 um
+  equal (runs r16 and r19). The abstract's obstructions of M1 to M7 start 0.133 um
   above the south edge instead of 0.175 um, so keep the free strip along the
   south edge of either grade to 0.133 um;
 * the M7 supply straps, the M8 and M9 grid of `Power`_ and its bumps;
@@ -358,12 +355,12 @@ Item                               ``ogu`` (release 1.3)        ``ogu_fast`` (re
 scan ports of chains 0 to 6, func  444.5 ps                     400 ps
 abutted link (period less 3%)      862 ps                       776 ps
 Liberty models                     the grade's                  the grade's, same pins
-power at TT, one macro             31.7 mW (run r17)            35.3 mW (run r18)
+power at TT, one macro             31.7 mW (run r19)            35.3 mW (run r19)
 current at TT (0.70 V)             45.3 mA                      50.4 mA
 static IR drop, block / your grid  1.2% / 0.8% of the 2%        1.1% / 0.9% of the 2%
-drop measured, block / pair        1.05% / 0.77% (run r17)      0.88% / 0.86% (run r18)
+drop measured, block / pair        1.05% / 0.77% (run r19)      0.88% / 0.86% (run r19)
 SRAM power assumed for IR          2.5 and 1.2 mW               2.78 and 1.34 mW
-SLVT cells                         2.58% (run r17)              2.51% (run r18)
+SLVT cells                         2.58% (run r19)              2.51% (run r19)
 =================================  ===========================  ===========================
 
 The chain input budget of ``ogu_fast`` is 40 ps above the 440 ps that its
@@ -371,7 +368,7 @@ neighbour leaves, because a link of two instances is timed from the latest
 clock arrival that a neighbour may have; :doc:`plan`, section Chain budget in
 the pair, derives it. Keep your skew between the ``core_clk`` pins of
 neighbours within the margin that the flat timing of ``ogu_fast_pair`` gives
-the link (+303.7 ps of setup at SS, +70.5 ps of hold at FF, run r18).
+the link (+303.7 ps of setup at SS, +70.5 ps of hold at FF, run r19).
 
 Your drivers at the ends of the row must change no earlier than the least
 input delays of ``ogu_fast_pair``, after the pair's ``core_clk`` pin: 200,

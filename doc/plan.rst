@@ -368,7 +368,7 @@ of the SRAM views without internal power. Each SRAM clock is gated separately.
 
 At the ``ogu_pair`` level the timing model of ``ogu`` states no power. Sign-off
 counts each copy with the power of the macro's own sign-off run, so the M8 and
-M9 grid carries the current of both blocks. In run r17 the pair's 63.7 mW is two macros at 31.7 mW and 0.3 mW of its own.
+M9 grid carries the current of both blocks. In run r19 the pair's 63.7 mW is two macros at 31.7 mW and 0.3 mW of its own.
 
 Clock tree
 ~~~~~~~~~~
@@ -566,7 +566,7 @@ level, down to leaves of at most 16 pins, and each group is driven by a buffer
 at its centre. On the placement of run r9 the tree reaches its last pin in
 555 ps at SS, 1.4 ns inside the bound. The shift mode leaves ``scan_en`` free,
 so that sign-off times the bound on the final layout: its 7,176 paths reach their last pin 597.3 ps after the pin
-at SS on ``ogu`` (+1,402.7 ps of slack, run r17) and 581.4 ps on ``ogu_fast`` (+1,418.6 ps, run r18).
+at SS on ``ogu`` (+1,402.7 ps of slack) and 581.4 ps on ``ogu_fast`` (+1,418.6 ps), run r19.
 
 Speed grade ``ogu_fast``
 ------------------------

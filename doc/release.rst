@@ -5,93 +5,100 @@ Release 1.3
 -----------
 
 Release 1.3 holds both grades, and both pairs, on the RTL of release 1.2
-(commit ``3f1c881``), each signed off on its own layout. ``ogu`` and
-``ogu_pair`` are release 1.2's, from run r17, unchanged: no later commit
-changes an input of their stages. ``ogu_fast`` and ``ogu_fast_pair`` come from
-run r18 (``runs/r18_release_1_3.rst``), which took r17's layout of the grade
-on from its fourth ECO round at commit ``53f9ff4``. The release is commit
-``e07651c``, which adds run r18's sign-off figures to ``runs/signoff.csv``.
+(commit ``3f1c881``). It is signed off by run r19
+(``runs/r19_clean_release.rst``): one ``make signoff SIGNOFF_ARGS=--release``
+in a clean clone of commit ``9d71cbf`` with an empty HOME, which built both
+grades and both pairs from synthesis to GDS and signed off all four levels
+under the release bars, with every check of the project's own.
 
-Release 1.3 is not signed off as the requirements define it: no single ``make
-signoff`` from a clean checkout has given ``SIGNOFF PASS`` at all four levels
-at one commit, and ``signoff run --release`` has not passed on it. The
-verdicts below are those of two runs, each level signed off on its own.
+What changed since release 1.2:
 
-What changed, for ``ogu_fast`` only:
+- Both grades end with a stage ``leaf`` (``flow/leaf_split.tcl``), which gives
+  the clock pins of a leaf that are over 60 ps of slew at SS a ``BUFx4`` at
+  their median, fed from the leaf, and a stage ``vt`` (``flow/vt_swap.tcl``),
+  which swaps cells on the paths still short of 3 ps of setup at SS to the
+  next faster flavour with the same footprint and pins, timed on the last
+  extraction, since no wire changes. Each writes its input unchanged where
+  nothing misses. The finish stage reads the ``vt`` stage's database.
+- ``ogu_fast`` takes a stage ``trim`` (``flow/trim_hold.tcl``) between them,
+  which takes one hold buffer out of each west chain input with less than
+  30 ps of setup at SS and more than 30 ps of hold at FF. ``ogu_fast_pair``
+  times those inputs from the latest neighbour clock that it allows.
+- ``make signoff`` signs off each grade as soon as it is built, beside the
+  other grade's build.
 
-- A stage ``leaf`` (``flow/leaf_split.tcl``) gives the clock pins of a leaf
-  that are over 60 ps of slew at SS a ``BUFx4`` at their median, fed from the
-  leaf. Three lane-3 registers 18 to 20 um from the rest of their leaf had
-  69.9 ps at TT, over sign-off's 60 ps.
-- A stage ``trim`` (``flow/trim_hold.tcl``) takes one hold buffer out of each
-  west chain input with less than 30 ps of setup at SS and more than 30 ps of
-  hold at FF, 40 inputs in all. ``ogu_fast_pair`` times those inputs from the
-  latest neighbour clock that it allows, and missed setup at SS by 20.4 ps
-  on 27 of them, each of which carried up to six hold buffers.
-- A stage ``vt`` (``flow/vt_swap.tcl``) swaps cells on the paths still short of
-  3 ps of setup at SS to the next faster flavour with the same footprint and
-  pins, timed on the extraction, since no wire changes. It swapped one OR3 to
-  SLVT, for the last 3.0 ps of setup at SS that the ECO rounds' pin swaps had
-  left.
-- The grade's finish stage reads the ``vt`` stage's database. ``ogu``'s finish
-  stage reads its third ECO round, as before.
+In run r19 the stages did the following:
+
+==========  ==========================================  ==================================================
+Stage       ``ogu``                                     ``ogu_fast``
+==========  ==========================================  ==================================================
+``leaf``    no clock pin over 60 ps at SS; unchanged    3 lane-3 clock pins (75.6 ps at SS) on a new
+                                                        ``BUFx4``
+``trim``    not in the grade's flow                     40 hold buffers taken out of west chain inputs
+``vt``      +3.5 ps at SS, no swap; unchanged           one ``OR3x2`` to SLVT, -3.0 to +4.0 ps at SS
+==========  ==========================================  ==================================================
 
 Verdicts
 ~~~~~~~~
 
-==================  ==========================================================
-Level               Sign-off, with the commands of ``scripts/signoff_all.sh``
-==================  ==========================================================
-``ogu``             SIGNOFF PASS, 28 checks (run r17, ``98e448b``)
-``ogu_pair``        SIGNOFF PASS, 27 checks (run r17, ``98e448b``)
-``ogu_fast``        SIGNOFF PASS, 28 checks (run r18, ``53f9ff4``)
-``ogu_fast_pair``   SIGNOFF PASS, 27 checks (run r18, ``53f9ff4``)
-==================  ==========================================================
+==================  ==============================================================
+Level               ``make signoff SIGNOFF_ARGS=--release``, run r19, ``9d71cbf``
+==================  ==============================================================
+``ogu``             SIGNOFF PASS, 30 checks
+``ogu_pair``        SIGNOFF PASS, 29 checks
+``ogu_fast``        SIGNOFF PASS, 30 checks
+``ogu_fast_pair``   SIGNOFF PASS, 29 checks
+==================  ==============================================================
 
-The checks of the project's own pass on each grade in the same run as its
-sign-off. On ``ogu_fast`` in run r18: the layout (SLVT 2.51% of 46,172
-cells; abstract pins and pin order equal to release 1.0's), the clock
-figures (skew 70.2 ps and port registers 18.2 ps apart at SS, insertion at
-most 289.6 ps), the model comparison (worst 2.79 ps at SS), the scan flush
-(8 chains, 7,087 flops), the four-state reset, the bench clocks (489 and 321
-runs) and the flat timing of the pair (setup +1.93 ps and hold +7.89 ps at SS, hold +0.39 ps at FF; the link +303.7 ps of setup, +165.3 ps of hold at SS and +70.5 ps at FF). Sign-off times the
-``scan_en`` bound in shift mode: on ``ogu_fast`` its 7,176 paths end at most
-581.4 ps after the pin at SS, with +1,418.6 ps of slack.
+The release run compares the project's copies of the locked limits with the
+lock, and each level's main figures with ``runs/signoff.csv``: both passed at
+all four levels. The layouts have the same DEF and netlist as run r17's
+(``ogu``) and run r18's (``ogu_fast``), and every figure of sign-off equals
+those runs', so ``runs/signoff.csv`` is unchanged.
 
-=============================  =====================  =====================
-Figure, run r18                ``ogu_fast``           ``ogu_fast_pair``
-=============================  =====================  =====================
-setup at SS                    +4.0 ps                +2.3 ps
-hold at SS, TT and FF          +23.6, +13.7, +5.0 ps  +8.4, +3.6, +0.7 ps
-hold at FF, shift mode         +5.0 ps                n/a
-power at TT                    35.3 mW                70.8 mW
-static IR drop (limit)         0.88% on VDD (1.1%)    0.86% on VDD (0.9%)
-tile cycles at 0.800 ns        2,073 of 2,400         2,073 and 2,097
-mutants caught                 29 of 30               27 of 30
-clock-pin slew at TT           36.0 ps                n/a
-=============================  =====================  =====================
+The checks of the project's own pass on both grades in the same run. On
+``ogu``: the layout (SLVT 2.58% of 44,976 cells), the clock figures (skew
+70.7 ps and port registers 22.4 ps apart at SS, insertion at most 281.9 ps),
+the model comparison (worst 1.11 ps at SS), the scan flush (8 chains, 7,087
+flops), the four-state reset, the bench clocks (489 and 321 runs) and the
+flat timing of the pair (setup +3.59 ps and hold +10.27 ps at SS, hold
++5.08 ps at FF). On ``ogu_fast``: the layout (SLVT 2.51% of 46,172 cells; abstract pins and pin
+order equal to ``ogu``'s), the clock figures (skew 70.2 ps and port registers
+18.2 ps apart at SS, insertion at most 289.6 ps), the model comparison
+(worst 2.79 ps at SS), the scan flush, the four-state reset, the bench
+clocks and the flat timing of the pair (setup +1.93 ps and hold +7.89 ps at
+SS, hold +0.39 ps at FF; the link +303.7 ps of setup, +165.3 ps of hold at SS
+and +70.5 ps at FF). Sign-off times the ``scan_en`` bound in shift mode: its
+7,176 paths end at most 597.3 ps after the pin at SS on ``ogu`` and 581.4 ps
+on ``ogu_fast``.
 
-``runs/signoff.csv`` holds run r17's figures of ``ogu`` and ``ogu_pair`` and
-run r18's of ``ogu_fast`` and ``ogu_fast_pair``. The package of ``ogu_fast``
-is ``build/handoff/ogu_fast`` of run r18; its manifest names run r18 and
-commit ``53f9ff4``. The package of ``ogu`` is release 1.2's.
+========================  ======================  =======================  ======================  ====================
+Figure, run r19           ``ogu``                 ``ogu_pair``             ``ogu_fast``            ``ogu_fast_pair``
+========================  ======================  =======================  ======================  ====================
+period                    889 ps                  889 ps                   800 ps                  800 ps
+setup at SS               +3.5 ps                 +13.1 ps                 +4.0 ps                 +2.3 ps
+hold at SS, TT and FF     +27.0, +13.7, +5.1 ps   +11.1, +16.1, +12.5 ps   +23.6, +13.7, +5.0 ps   +8.4, +3.6, +0.7 ps
+hold at FF, shift mode    +4.8 ps                 n/a                      +5.0 ps                 n/a
+power at TT               31.7 mW                 63.7 mW                  35.3 mW                 70.8 mW
+static IR drop (limit)    1.05% on VSS (1.2%)     0.77% on VDD (0.8%)      0.88% on VDD (1.1%)     0.86% on VDD (0.9%)
+tile cycles               2,073 of 2,400          2,074 and 2,098          2,073 of 2,400          2,073 and 2,097
+mutants caught            29 of 30                27 of 30                 29 of 30                27 of 30
+clock-pin slew at TT      38.2 ps                 n/a                      36.0 ps                 n/a
+========================  ======================  =======================  ======================  ====================
+
+The packages are ``build/handoff/ogu`` and ``build/handoff/ogu_fast`` of run
+r19. Their manifests name commit ``9d71cbf`` with a clean tree, and "run
+unrecorded", since ``make signoff`` sets no run name. Their Liberty, LEF,
+netlist, SDC and pin-order files equal those of runs r17 and r18; their SPEF
+differs only in its date line, and their GDS only in the time stamps of its
+library and structure records.
 
 Open items
 ~~~~~~~~~~
 
-- ``make signoff`` has not run as one command on release 1.3, and no clean
-  rebuild of both grades at one commit has been run. ``ogu`` was built and
-  signed off at ``98e448b``; its ECO stamps then held an older
-  ``flow/eco.tcl``, whose later change (``3c6212e``) runs only in a round that
-  changes no cell, which none of ``ogu``'s rounds was. ``ogu_fast``'s stages up
-  to its fourth ECO round are r17's, and the stamps of its first two rounds
-  were rewritten for ``3c6212e`` there (``runs/r17_release_1_2.rst``). Rebuilt
-  in one clone, make would run ``ogu``'s ECO rounds again.
-- ``signoff run --release`` has not been run on release 1.3.
-- The ``leaf``, ``trim`` and ``vt`` stages have run on ``ogu_fast``'s layout of r17 only.
-  A new layout may leave them nothing to do, or more than they can mend: the
-  ``vt`` stage keeps the flavours' footprints, and it stops when no swap
-  gains.
+- The SRAM views are characterised at the typical corner only (see the
+  README), so every SRAM path's timing and every IR figure is an estimate.
+- Two mutants survive (``doc/verification.rst``, Known weaknesses).
 
 Release 1.2
 -----------

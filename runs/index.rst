@@ -31,7 +31,9 @@ r15  ``f12a4df``   ``ogu_fast_pair``   +9.0       0         +1.5   0         0  
 r16  ``320b9dd``   GDS, sign-off PASS  +3.4       0         +0.7   0         0      57.4% of the core
 r17  ``98e448b``   GDS, sign-off PASS  +3.5       0         +4.8   0         0      n/a
 r17  ``cc47752``   GDS, ``ogu_fast``   -3.0       -8.4      +5.0   0         0      n/a
-r18  ``53f9ff4``   GDS, sign-off PASS  +4.0       0         +5.0   0         0      57.0% of the core
+r18  ``53f9ff4``   GDS, sign-off PASS  +4.0       0         +5.0   0         0      57.5% of the core
+r19  ``9d71cbf``   GDS, sign-off PASS  +3.5       0         +4.8   0         0      57.0% of the core
+r19  ``9d71cbf``   GDS, ``ogu_fast``   +4.0       0         +5.0   0         0      57.5% of the core
 ===  ============  ==================  =========  ========  =====  ========  =====  ====================
 
 Records:
@@ -55,4 +57,5 @@ Records:
    r16_release_1_1
    r17_release_1_2
    r18_release_1_3
+   r19_clean_release
    size

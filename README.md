@@ -8,7 +8,7 @@ scatter banks, and fuses that mass with measurement evidence into a clamped
 log-odds record per cell. Eight instances abut in a west-to-east row on one
 137-bit chain, and an AXI4-Lite port on its own clock sets the parameters.
 
-![Routed ogu macro (run r17; `ogu_fast` in runs/ogu_fast_routed.png, run r18)](runs/ogu_routed.png)
+![Routed ogu macro (run r17, whose layout run r19 rebuilt with the same DEF; `ogu_fast` in runs/ogu_fast_routed.png, run r18)](runs/ogu_routed.png)
 
 The macro comes in two speed grades of the same RTL, each routed to GDS with
 its hand-off package and an abutted pair that proves the package:
@@ -18,19 +18,17 @@ its hand-off package and an abutted pair that proves the package:
   slot: the same outline, pins on the same tracks, pin-order file and M7
   supply straps.
 
-Release 1.3 holds both grades on the current RTL. It is not signed off as
-the requirements define it: no single `make signoff` from a clean checkout has
-yet given `SIGNOFF PASS` at all four levels at one commit, and `signoff run
---release` has not passed on release 1.3. The figures below come from two
-runs. `ogu` and `ogu_pair` were laid out from a clean clone in run r17
-(`runs/r17_release_1_2.rst`) at commit `98e448b`, where each level gave
-`SIGNOFF PASS` (28 and 27 checks). `ogu_fast` and `ogu_fast_pair` were signed
-off in run r18 (`runs/r18_release_1_3.rst`) at commit `53f9ff4`, on r17's
-layout of the grade taken on from its fourth ECO round with the `leaf`,
-`trim` and `vt` stages (28 and 27 checks). In both runs each level's
-sign-off ran with the commands of `scripts/signoff_all.sh` for its grade, and
-every check of the project's own passed. Nothing is listed in
-`signoff/pending`. Every figure below names the run that measured it.
+Release 1.3 holds both grades on the current RTL, and is signed off by run
+r19 (`runs/r19_clean_release.rst`): one `make signoff SIGNOFF_ARGS=--release`
+in a clean clone of commit `9d71cbf` with an empty HOME. It built both grades
+and both pairs from synthesis to GDS, with every ECO round and the `leaf`,
+`trim` and `vt` stages, and gave `SIGNOFF PASS` under the release bars at all
+four levels: `ogu` (30 checks), `ogu_pair` (29), `ogu_fast` (30) and
+`ogu_fast_pair` (29). Every check of the project's own passed on both grades
+in the same run. Nothing is listed in `signoff/pending`. The layouts have the
+same DEF and netlist as those of runs r17 (`ogu`) and r18 (`ogu_fast`), and
+sign-off's figures equal those in `runs/signoff.csv`. Every figure below is
+run r19's.
 
 RTL freeze: both grades harden the RTL of commit `3f1c881` with `LANES` = 4
 and a die of 243.0 x 121.5 um, which a starting utilisation of 54% gives. Its
@@ -43,7 +41,7 @@ SS and FF carries a 10% derate, and the SRAM part of the power that the IR
 analysis spreads over the grid is a fixed figure, so every timing figure on an
 SRAM path and every IR figure below is an estimate.
 
-| Target | Limit, `ogu` / `ogu_fast` | `ogu`, run r17 | `ogu_fast`, run r18 | Check |
+| Target | Limit, `ogu` / `ogu_fast` | `ogu`, run r19 | `ogu_fast`, run r19 | Check |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, OCV 5%, 3% uncertainty | 889 / 800 ps | worst setup slack +3.5 ps | worst setup slack +4.0 ps | sign-off |
 | Hold at SS and FF | no negative slack | +27.0 ps at SS, +5.1 ps at FF in the functional mode, +4.8 ps at FF in shift | +23.6 ps at SS, +5.0 ps at FF in the functional mode, +5.0 ps at FF in shift | sign-off |
@@ -77,9 +75,8 @@ package in `build/handoff/ogu_fast` and its pair `ogu_fast_pair` in
 `build/ogu_fast_pair`; `doc/plan.rst` (section Speed grade `ogu_fast`) gives
 its budgets, and `doc/integration.rst` what differs between the grades.
 
-CI, with the early sign-off of all four levels, passed in 2,405 s on commit
-`dbbc208`; the later commits add flow stages that CI does not run, and
-documents.
+CI, with the early sign-off of all four levels, passed in 1,686 s on commit
+`c6b3bed`.
 
 ## Hand-off package
 
